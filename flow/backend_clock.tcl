@@ -135,8 +135,24 @@ proc insert_delay {net cell} {
   return $buffer
 }
 
+# Undoes insert_delay: the loads go back on the branch root
+proc remove_delay {net buffer} {
+  set moved [[$buffer findITerm Y] getNet]
+  foreach iterm [$moved getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $moved
+}
+
 # Buffers go in one at a time until the gain of one is known, then the
-# rest of the gap is filled in one round without overshooting it
+# rest of the gap is filled in one round without overshooting it. A
+# buffer that leaves the branch further from the target than it was
+# (first tree of run 015: 312 ps raised to 346 ps against 335 ps) is
+# taken out again.
 proc match_latency {root target cell tolerance} {
   set latency [branch_latency $root]
   set gain 0.0
@@ -148,15 +164,23 @@ proc match_latency {root target cell tolerance} {
     }
     set count 1
     if {$gain >= 10.0} {
-      set count [expr {max(1, int(floor($gap / $gain)))}]
+      set count [expr {max(1, int(round($gap / $gain)))}]
     }
+    set added [list]
     for {set index 0} {$index < $count} {incr index} {
-      insert_delay $root $cell
+      lappend added [insert_delay $root $cell]
     }
     estimate_parasitics -placement
     set previous $latency
     set latency [branch_latency $root]
     set gain [expr {($latency - $previous) / $count}]
+    if {$latency > $target && $latency - $target > $target - $previous} {
+      remove_delay $root [lindex $added end]
+      estimate_parasitics -placement
+      set latency [branch_latency $root]
+      puts [format "branch %-28s %7.1f ps after the last buffer was taken out" [$root getName] $latency]
+      return
+    }
   }
 }
 
@@ -179,9 +203,12 @@ set ::macro_buffer_count 0
 
 # A macro's clock pins get a buffer of their own beside the macro, since
 # one macro pin loads a leaf net like forty registers. The buffer is fed
-# from the net one stage above the leaf net of the nearest register, so
-# its own delay stands in for the leaf stage that it skips.
-proc hang_macro {pins root cell} {
+# from the net the given number of buffer stages above the leaf net of
+# the nearest register. With one stage its own delay stands in for the
+# leaf stage that it skips, which clocked the grid macros 44 ps after
+# the register mean in run 014; with two, the macro is clocked about a
+# stage early, as the clock plan asks (macros up to 40 ps early).
+proc hang_macro {pins root cell {stages 1}} {
   set box [[lindex $pins 0] getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -196,8 +223,11 @@ proc hang_macro {pins root cell} {
     }
   }
   set source $leaf
-  set driver [net_driver $leaf]
-  if {$driver ne "NULL" && [clock_cell_kind [[$driver getInst] getMaster]] eq "buffer"} {
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set driver [net_driver $source]
+    if {$driver eq "NULL" || [clock_cell_kind [[$driver getInst] getMaster]] ne "buffer"} {
+      break
+    }
     set source [[[$driver getInst] findITerm A] getNet]
   }
 

@@ -50,6 +50,7 @@ set sink_diameter_um 40
 set balance_ps       20
 
 set macro_buffer     BUFx12f_ASAP7_75t_SL
+set macro_feed       2
 
 set hold_margin_ps   15
 set setup_margin_ps  0
@@ -240,7 +241,7 @@ foreach entry $macro_pins {
   dict lappend macro_groups [list [$iterm getInst] $root_name] $iterm
 }
 dict for {key pins} $macro_groups {
-  hang_macro $pins [$block findNet [lindex $key 1]] $macro_buffer
+  hang_macro $pins [$block findNet [lindex $key 1]] $macro_buffer $macro_feed
 }
 estimate_parasitics -placement
 
@@ -271,7 +272,12 @@ foreach inst $root_cells {
 # Trunk rule
 # ----------------------------------------------------------------------
 
-create_ndr -name clock_trunk -spacing {M2:M7 *2} -width {M2:M7 *2}
+# Double spacing from M4 up and double width on M6 and M7 only. Double
+# width on every layer left the router's markers on the trunk nets' via
+# landings (LEF58 RECTONLY on M2 to M5: 3,088 of 7,552 markers after the
+# second iteration of run 014, all but 321 of them on clock nets; Rect
+# Only markers were 921 of the 1,055 left after the 14th).
+create_ndr -name clock_trunk -spacing {M4:M7 *2} -width {M6:M7 *2}
 set trunk_rule [$block findNonDefaultRule clock_trunk]
 set trunk_count 0
 foreach net [trunk_nets] {

@@ -8,7 +8,11 @@ source flow/lib.tcl
 
 set build   $::env(BUILD)
 set reports $build/reports
-set_thread_count $thread_count
+# Detailed routing is most of the run and nothing else runs beside it,
+# so it takes twelve of the fifteen cores; the count is fixed so that
+# the run repeats exactly
+set route_thread_count 12
+set_thread_count $route_thread_count
 
 read_db $build/6_cts.odb
 source $platform_dir/liberty_suppressions.tcl
@@ -102,8 +106,11 @@ if {$antenna_rules > 0} {
 # Detailed route
 # ----------------------------------------------------------------------
 
+# The marker report is also written every fifth iteration, so that a
+# run that stops converging can be read (scripts/marker_map.py) and
+# stopped without waiting for its end
 set drc_file $reports/7_route_drc.rpt
-detailed_route -output_drc $drc_file -verbose 1
+detailed_route -output_drc $drc_file -drc_report_iter_step 5 -verbose 1
 
 set markers 0
 set report [open $drc_file r]

@@ -13,12 +13,12 @@ CHECKS_MODELS := $(wildcard models/*.sv)
 CELL_MODELS   := scripts/xcheck/cell_models.py
 
 .PHONY: project-checks project-checks-faults
-.PHONY: xcheck xcheck-fault handoff-latency handoff-latency-fault slvt-share idle-power
+.PHONY: xcheck xcheck-fault handoff-latency handoff-latency-fault slvt-share idle-power idle-power-fault
 .PHONY: ring-pair ring-pair-fault
 
 project-checks: xcheck handoff-latency ring-pair slvt-share idle-power scan-shift
 
-project-checks-faults: xcheck-fault handoff-latency-fault ring-pair-fault scan-shift-fault
+project-checks-faults: xcheck-fault handoff-latency-fault ring-pair-fault scan-shift-fault idle-power-fault
 
 # ----------------------------------------------------------------------
 # Four-state reset check
@@ -74,54 +74,27 @@ slvt-share: $(SLVT_DB)
 # Idle power
 # ----------------------------------------------------------------------
 
-# The routed database is used with its SPEF once both exist, else the
-# placed one with wires estimated from placement.
-POWER_DB   ?= $(firstword $(wildcard $(CHECKS_FLOW)/8_final.odb) $(CHECKS_FLOW)/4_place.odb)
-POWER_SPEF ?= $(if $(findstring 8_final,$(POWER_DB)),$(wildcard $(CHECKS_FLOW)/8_final.spef))
-POWER_DIR  := $(CHECKS_DIR)/idle_power
-POWER_TEST ?= +test=workload +period_ns=1.0
+# The sign-off command's power check, on the final netlist with its
+# extracted parasitics at SS, once over the workload's full-load window
+# (signoff/acq_engine.toml, from the whole sign-off run) and once over
+# its parked window (signoff/acq_engine_idle.toml, power check alone).
+# The ratio of standard-cell power is taken by scripts/idle_ratio.py.
+POWER_BUSY_REPORT ?= build/signoff/acq_engine/report.json
+POWER_IDLE_OUT    ?= build/signoff/acq_engine_idle
+IDLE_LIMIT_PCT    ?= 15
 
-# Windows from the RTL run of the workload
-$(POWER_DIR)/rtl/obj/bench: $(CHECKS_RTL) $(CHECKS_MODELS) tb/acq_engine_tb.sv $(CELL_MODELS)
-	mkdir -p $(POWER_DIR)/rtl
-	$(CHECKS_VERILATOR) --output-split 3000 --output-split-cfuncs 3000 -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0" \
-	  --Mdir $(POWER_DIR)/rtl/obj --top-module acq_engine_tb -o bench \
-	  $(CHECKS_RTL) $(CHECKS_MODELS) tb/acq_engine_tb.sv \
-	  $$(python3 $(CELL_MODELS) $(POWER_DIR)/rtl/cell_flavours.v $(CHECKS_RTL)) \
-	  > $(POWER_DIR)/rtl/build.log 2>&1
+idle-power:
+	signoff run signoff/acq_engine_idle.toml --only power --out $(POWER_IDLE_OUT)
+	python3 scripts/idle_ratio.py $(POWER_BUSY_REPORT) $(POWER_IDLE_OUT)/report.json $(IDLE_LIMIT_PCT)
 
-$(POWER_DIR)/windows.txt: $(POWER_DIR)/rtl/obj/bench
-	$(POWER_DIR)/rtl/obj/bench $(POWER_TEST) > $(POWER_DIR)/rtl/workload.log 2>&1
-	grep -q "^BENCH PASS" $(POWER_DIR)/rtl/workload.log
-	! grep -q "BENCH FAIL" $(POWER_DIR)/rtl/workload.log
-	grep "^FIGURE \(busy\|idle\)_\(start\|end\)_ns" $(POWER_DIR)/rtl/workload.log > $@
-	test $$(wc -l < $@) -eq 4
-
-# Netlist of the database, simulated with the platform's cell models
-$(POWER_DIR)/netlist.v: $(POWER_DB) scripts/idle_power_netlist.tcl
-	mkdir -p $(POWER_DIR)
-	POWER_DB=$(POWER_DB) POWER_NETLIST=$@ \
-	  $(CHECKS_OPENROAD) -log $(POWER_DIR)/netlist.log scripts/idle_power_netlist.tcl
-
-$(POWER_DIR)/obj/netlist_sim: $(POWER_DIR)/netlist.v $(CHECKS_MODELS) tb/acq_engine_tb.sv scripts/idle_power_dump.sv $(CELL_MODELS)
-	$(CHECKS_VERILATOR) --trace --trace-underscore --output-split 3000 --output-split-cfuncs 3000 -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0" \
-	  --Mdir $(POWER_DIR)/obj --top-module idle_power_dump -o netlist_sim \
-	  scripts/idle_power_dump.sv tb/acq_engine_tb.sv $(POWER_DIR)/netlist.v $(CHECKS_MODELS) \
-	  $$(python3 $(CELL_MODELS) $(POWER_DIR)/cell_flavours.v $(POWER_DIR)/netlist.v) \
-	  > $(POWER_DIR)/build.log 2>&1
-
-# One run per window, each dumped only inside its window and stopped at its end
-$(POWER_DIR)/busy.vcd $(POWER_DIR)/idle.vcd: $(POWER_DIR)/%.vcd: $(POWER_DIR)/obj/netlist_sim $(POWER_DIR)/windows.txt
-	$(POWER_DIR)/obj/netlist_sim $(POWER_TEST) +vcd=$@ \
-	  +dump_from_ns=$$(awk '$$2 == "$*_start_ns" {print $$3}' $(POWER_DIR)/windows.txt) \
-	  +dump_to_ns=$$(awk '$$2 == "$*_end_ns" {print $$3}' $(POWER_DIR)/windows.txt) \
-	  > $(POWER_DIR)/$*.log 2>&1
-	grep -q "FIGURE $*_start_ns $$(awk '$$2 == "$*_start_ns" {print $$3}' $(POWER_DIR)/windows.txt)" $(POWER_DIR)/$*.log
-
-idle-power: $(POWER_DIR)/busy.vcd $(POWER_DIR)/idle.vcd
-	POWER_DB=$(POWER_DB) POWER_SPEF=$(POWER_SPEF) \
-	BUSY_VCD=$(POWER_DIR)/busy.vcd IDLE_VCD=$(POWER_DIR)/idle.vcd VCD_SCOPE=idle_power_dump/bench/dut \
-	  $(CHECKS_OPENROAD) -log $(POWER_DIR)/idle_power.log scripts/idle_power.tcl
+# A parked power of 25% and a report without its macro figure must fail
+idle-power-fault:
+	@for bad in idle_high idle_missing; do \
+	  if python3 scripts/idle_ratio.py tests/cases/idle_ratio/busy.json tests/cases/idle_ratio/$$bad.json; then \
+	    echo "IDLE RATIO FAULT MISSED ($$bad)"; exit 1; fi; \
+	done; \
+	python3 scripts/idle_ratio.py tests/cases/idle_ratio/busy.json tests/cases/idle_ratio/idle_ok.json > /dev/null || exit 1; \
+	echo "IDLE RATIO FAULT CAUGHT"
 
 # ----------------------------------------------------------------------
 # Two engines in series on the ring
