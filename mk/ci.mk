@@ -39,7 +39,8 @@ ci-model:
 	python3 model/test_model.py
 	rm -rf $(CI_DIR)/cases
 	python3 model/gen_cases.py $(CI_DIR)/cases
-	diff -r $(CI_DIR)/cases tests/cases --exclude=README.rst
+	diff -r $(CI_DIR)/cases tests/cases --exclude=README.rst --exclude=idle_ratio
+	$(MAKE) --no-print-directory idle-power-fault
 
 # ----------------------------------------------------------------------
 # Flow through global placement
