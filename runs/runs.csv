@@ -41,3 +41,9 @@ run,netlist,stage,wns_ps,tns_ps,hold_ps,overflow,drc_count,area_um2,result
 014,acq_engine,cts,0.1,0.0,3.5,,,18078.3,placement estimate; 4083 hold cells 297.9 um2 (445 on macro inputs); clock report fails shift SS insertion 354.5 ps
 014,acq_engine,global route,-30.6,,8.1,0,,,after setup and hold repair on global route parasitics
 014,acq_engine,detailed route,,,,,1055,,stopped after 14 iterations; markers falling 3 to 5% an iteration
+015,acq_engine,route probe,,,,,7552,,run 014 global route; 3 iterations; Rect Only 3409 of which 3088 on clock nets with the double-width trunk rule
+015a,acq_engine,cts,0.1,0.0,5.0,,,18080.1,macros fed two stages up; 4106 hold cells (195 on macro inputs); clk_core 350.4 ps func SS 356.0 ps shift SS skew 67.8 ps
+015b,acq_engine,cts,-3.5,-4.7,4.9,,,,tree builder latency balancing off; 3381 hold cells; clk_core 364.4 ps func SS skew 128.9 ps; dropped
+015c,acq_engine,cts,,,,,,,local gates moved up to four stages up; clk_core 360.2 ps func SS skew 121.1 ps; dropped
+015d,acq_engine,cts,,,,,,,local gates at most two stages and six a net; clk_core 381.1 ps func SS 386.7 ps shift SS skew 143.3 ps; dropped
+015e,acq_engine,cts,0.1,0.0,5.0,,,18080.1,015a with trunk rule double width on M6-M7 only; 4104 hold cells 299.2 um2 (195 on macro inputs); clk_core 350.4/356.0 ps clk_trk 351.5/353.2 ps func/shift SS; skew 67.8 ps
