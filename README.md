@@ -25,16 +25,19 @@ flow through the clock tree and global routing are in place, and the
 function checks pass: the bench (12 runs), coverage, mutants (28 of 30
 and 17 of 20), and on the synthesized netlist and the netlist after the
 tree also gate-level simulation, equivalence, structure and crossings.
-The first pass of the frozen RTL (run 014) reached detailed routing with
-1,055 markers left after 14 iterations, falling slowly, and was stopped, so no routed layout, GDS or
-layout sign-off exists yet, and every check that needs them is listed in
-`signoff/pending`. The open items are:
+Run 014 stopped in detailed routing at 1,055 markers. Run 015 traced
+those markers to the double-width rule on the clock trunks (LEF58
+RECTONLY at via landings, `runs/015_router_markers_and_tree.rst`),
+narrowed the rule and routed again; no routed layout, GDS or layout
+sign-off is in the repository yet, and every check that needs them is
+listed in `signoff/pending`. The open items are:
 
-- Detailed routing does not converge quickly; the capture pin channel is
-  the likely cause (`runs/014_first_full_pass.rst`).
-- `clk_core` insertion in shift at SS is 354.5 ps against 350 ps; the grid
-  macros' clock pins are the latest sinks.
-- The idle-power ratio and the static IR drop are not measured yet.
+- Detailed routing of run 015 with the narrowed trunk rule: 29,310 and
+  3,847 markers after its first two iterations, against 36,063 and 7,552
+  in run 014.
+- Clock insertion at SS after the tree (run 015e): `clk_core` 350.4 ps
+  func and 356.0 ps shift, `clk_trk` 351.5 and 353.2 ps, against 350 ps.
+- The idle-power ratio and the static IR drop need the routed layout.
 - The design holds about 111,000 cells against the 50,000 first
   estimated; the lane count stays 8 (`runs/002_first_synthesis.rst`).
 
@@ -42,26 +45,29 @@ The RTL is frozen at commit 9f5ac48. Later RTL changes need a
 reason from a report, a review or a failing test.
 
 The table gives each target of the specification against the measured
-result and the run that gave it. Figures are from commit 46e8098, whose RTL and flow scripts run 014 used.
+result and the run that gave it. Run 014 figures are from commit 46e8098,
+whose RTL and flow scripts it used; run 015 figures are from commit
+08afc30 (the same RTL, synthesis, floorplan and placement, with the tree
+and routing stages changed).
 Runs are listed in `runs/runs.csv`; the macros have typical-only timing
 views, so every figure on a macro path is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS (0.63 V, 100 C, 5% OCV), 1.0 GHz | slack >= 0 | +1.0 ps placed (ideal clocks), +0.1 ps after the tree, -30.6 ps at global route | 014 |
-| Hold at FF | slack >= 0 | +3.5 ps after the tree, +8.1 ps at global route | 014 |
+| Setup at SS (0.63 V, 100 C, 5% OCV), 1.0 GHz | slack >= 0 | +1.0 ps placed (ideal clocks, 014); +0.1 ps after the tree, -19.5 ps at global route after repair | 015e |
+| Hold at FF | slack >= 0 | +5.0 ps after the tree, -0.6 ps at global route after repair | 015e |
 | Uncertainty, setup / hold | 30, 60, 300 / 10 ps | as specified in the SDC; `signoff --early` sdc passes | CI early |
 | Port budgets | 450 ps in, 1,000 ps handoff, 4 ns ring | as specified, against the mean clock arrival | CI early |
-| Insertion delay, `clk_core` / `clk_trk` | <= 350 ps | 348.9 / 318.8 ps func SS; **354.5** / 320.4 ps shift SS | 014, placement parasitics |
-| Skew, `clk_core` regions / handoff | <= 80 ps | 71.9 / 7.7 ps func SS; 71.9 / 11.6 ps shift SS | 014, placement parasitics |
+| Insertion delay, `clk_core` / `clk_trk` | <= 350 ps | **350.4** / **351.5** ps func SS; **356.0** / **353.2** ps shift SS; 248.3 / 230.8 ps func FF | 015e, placement parasitics |
+| Skew, `clk_core` regions / handoff | <= 80 ps | 67.8 / 7.2 ps func SS; 67.8 / 11.1 ps shift SS | 015e, placement parasitics |
 | Idle power, parked, of full load | <= 15% | not measured | |
-| SLVT share | <= 35% | 1.6% after the tree | 014 |
+| SLVT share | <= 35% | 1.6% after the tree | 015e |
 | Outline, starting utilization | 3:2 at 52% | 275.724 x 183.870 um core, 51.97% | 014 |
 | Layers | M1-M7 signal, M8-M9 power | signal on M2-M7, grid on M8-M9 in the flow; routed check open | 014 |
 | Static IR drop | <= 3% per rail | not measured (needs the routed layout) | |
 | Handoff latency | <= 10 `clk_core` cycles | 9 or 10 (`make handoff-latency`) | RTL |
 | Chunk time (bench_chunk_cycles) | <= 1,024 cycles | 1,024 (bench workload) | CI function |
-| Hold buffers (review R9) | planned 10,000, 7,500 um2 | 4,083 cells, 297.9 um2 after the tree | 014 |
+| Hold buffers (review R9) | planned 10,000, 7,500 um2 | 4,104 cells, 299.2 um2 after the tree (195 on macro inputs) | 015e |
 
 The design is one flat level, so flat timing across a hierarchy does not
 apply.
