@@ -112,6 +112,9 @@ if {$antenna_rules > 0} {
 set drc_file $reports/7_route_drc.rpt
 detailed_route -output_drc $drc_file -drc_report_iter_step 5 -verbose 1
 
+# Saved before fill, so that a fault after routing costs no new route
+write_db $build/7_droute.odb
+
 set markers 0
 set report [open $drc_file r]
 while {[gets $report line] >= 0} {
@@ -129,7 +132,13 @@ if {$antenna_rules > 0} {
 # Fill and supplies
 # ----------------------------------------------------------------------
 
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# One filler set per threshold flavour: rows hold R, L and SL cells, and
+# with R fillers alone the placer stops on DPL-0050 (run 015)
+set fillers [list]
+foreach vt {R L SL} {
+  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fillers
 global_connect
 check_placement -verbose
 

@@ -88,3 +88,31 @@ remaining misses at SS are 0.4 and 6.0 ps on ``clk_core`` and 1.5 and
 3.2 ps on ``clk_trk``; FF passes in both modes (248.3 and 250.2 ps).
 Taking out one of the three delay buffers ahead of the accumulation gate
 (about 15 ps) and one buffer of the ``clk_trk`` root is the next change.
+
+4. Routing
+==========
+
+Global routing of tree 015e left no overflow. On global-route
+parasitics, setup read -68.1 ps at SS before repair and -19.5 ps after
+it (244 buffers inserted, 482 cells resized), and hold -0.6 ps at FF
+after 67 hold buffers.
+
+With the narrowed trunk rule, detailed routing (12 threads) converged in
+seven iterations and 41 minutes, against 14 iterations and 1,055 markers
+left in run 014:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 29310.
+   [INFO DRT-0199]   Number of violations = 3847.
+   [INFO DRT-0199]   Number of violations = 2075.
+   [INFO DRT-0199]   Number of violations = 56.
+   [INFO DRT-0199]   Number of violations = 11.
+   [INFO DRT-0199]   Number of violations = 5.
+   [INFO DRT-0199]   Number of violations = 0.
+
+The stage then stopped in fill (``DPL-0050 No fillers found for
+SLVTN``): it named only the R fillers, and the rows hold L and SL cells
+too. It had not saved the routed database. ``flow/route.tcl`` now names
+the fillers of all three flavours and writes ``7_droute.odb`` before
+fill, and the stage was run again from the tree.
