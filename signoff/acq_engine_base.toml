@@ -86,3 +86,20 @@ reason = "Register handshake toggles and the ring-side clear, each taken through
 scheme = "qualified"
 from   = ["u_ring.u_node.request_write*", "u_ring.u_node.request_address*", "u_ring.u_node.request_data*", "u_ring.u_regs.read_data*"]
 reason = "Request and read data are held stable from before the toggle moves until the acknowledge returns, and are sampled only after the toggle is synchronized"
+
+# ----------------------------------------------------------------------
+# Faults of the project's own checks
+# ----------------------------------------------------------------------
+
+# The four-state reset check must see a register that loses its reset
+[[fault]]
+patch   = "tests/faults/xcheck_handoff_pending_reset.patch"
+command = "make xcheck"
+says    = "XCHECK FAIL"
+
+# The idle-ratio script must reject a parked power of 25% of full load
+[[fault]]
+name    = "idle_ratio_high"
+build   = "cp tests/cases/idle_ratio/idle_high.json tests/cases/idle_ratio/idle_ok.json"
+command = "python3 scripts/idle_ratio.py tests/cases/idle_ratio/busy.json tests/cases/idle_ratio/idle_ok.json"
+says    = "IDLE RATIO FAIL"
