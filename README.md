@@ -32,9 +32,11 @@ narrowed the rule and routed again; no routed layout, GDS or layout
 sign-off is in the repository yet, and every check that needs them is
 listed in `signoff/pending`. The open items are:
 
-- Detailed routing of run 015 with the narrowed trunk rule: 29,310 and
-  3,847 markers after its first two iterations, against 36,063 and 7,552
-  in run 014.
+- Detailed routing of run 015 with the narrowed trunk rule reached zero
+  markers in seven iterations (run 014: 1,055 left after 14), then
+  stopped in fill on a missing filler flavour before it saved the
+  database; the stage is fixed and being run again, and the final
+  database, GDS and full sign-off follow it.
 - Clock insertion at SS after the tree (run 015e): `clk_core` 350.4 ps
   func and 356.0 ps shift, `clk_trk` 351.5 and 353.2 ps, against 350 ps.
 - The idle-power ratio and the static IR drop need the routed layout.
