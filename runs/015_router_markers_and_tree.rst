@@ -116,3 +116,57 @@ SLVTN``): it named only the R fillers, and the rows hold L and SL cells
 too. It had not saved the routed database. ``flow/route.tcl`` now names
 the fillers of all three flavours and writes ``7_droute.odb`` before
 fill, and the stage was run again from the tree.
+
+5. Final Database and Sign-off
+==============================
+
+The second routing run repeated the first exactly (same global-route
+slacks, same seven marker counts) and reached zero markers; fill placed
+706,384 fillers. ``flow/final.tcl`` extracted the parasitics and streamed
+the GDS. On the flow SDC with extracted parasitics, setup is +3.5 ps at
+SS and hold -3.1 ps at FF (16.5 ps in all); ``runs/015_worst_paths.txt``
+holds the worst paths of each clock.
+
+``make clock_report`` on the final database with its SPEF passes in both
+modes at both corners:
+
+============ ========== ========= =========== ==========
+Mode, corner Insertion  Skew      ``clk_trk`` Handoff
+============ ========== ========= =========== ==========
+func SS      314.7 ps   60.2 ps   306.6 ps    -25.2 ps
+func FF      222.8 ps   51.6 ps   198.4 ps    -38.6 ps
+shift SS     319.1 ps   60.2 ps   308.5 ps    -27.7 ps
+shift FF     224.2 ps   51.6 ps   198.7 ps    -39.8 ps
+============ ========== ========= =========== ==========
+
+The placement estimate of the tree stage (``set_wire_rc -clock -layer
+M5``) read 35 ps more insertion than the extracted clock wires, so the
+misses of section 3 were the estimate's.
+
+``signoff run signoff/acq_engine.toml --record`` ran every check in both
+modes at every corner on the routed GDS. Its first pass failed only on
+pending rows of run 014 under which nothing failed any more, and on these
+items, which are now in ``signoff/pending``:
+
+- routing: two shorts of the VDD M2 rail with the M2 obstruction of the
+  two window A capture macros at y = 139.058 um;
+- ir: static drop 4.40% on VDD and 3.87% on VSS against 3%, worst at
+  the grid macros;
+- drc: M6.W.3, 6 markers in the 111 windows drawn, on the clock trunks'
+  double-width M6 (the deck forbids an even multiple of the minimum
+  width);
+- slack: hold -3.1 ps at FF, 16 endpoints;
+- clocks: clock slew 75.0 ps at TT against 60 ps at one pin
+  (``u_rst_sync_trk.stage1_n_reg/CLK``);
+- electrical: 21 pins over the 0.32 ns slew limit at SS (0.517 ns worst).
+
+Setup passes at every corner in both modes (+3.55 ps at SS). gatesim,
+equiv, rtl, structure, crossings, size, placement, macros, grid, lvs (no
+device deck for asap7: metal traced to the cell pins), power, corners,
+parasitics, sdc, constrained, exceptions, goals and faults pass.
+
+Idle power (``make idle-power``): sign-off's power check at SS over the
+busy window gives 251.96 mW, of which 195.53 mW is macro power, and over
+the parked window 102.21 mW, of which 98.58 mW; standard-cell power is
+56.43 mW at full load and 3.64 mW parked, a ratio of 6.4% against 15%.
+Leakage is 3.4 mW busy and 4.0 mW parked in these figures.

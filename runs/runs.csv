@@ -47,3 +47,7 @@ run,netlist,stage,wns_ps,tns_ps,hold_ps,overflow,drc_count,area_um2,result
 015c,acq_engine,cts,,,,,,,local gates moved up to four stages up; clk_core 360.2 ps func SS skew 121.1 ps; dropped
 015d,acq_engine,cts,,,,,,,local gates at most two stages and six a net; clk_core 381.1 ps func SS 386.7 ps shift SS skew 143.3 ps; dropped
 015e,acq_engine,cts,0.1,0.0,5.0,,,18080.1,015a with trunk rule double width on M6-M7 only; 4104 hold cells 299.2 um2 (195 on macro inputs); clk_core 350.4/356.0 ps clk_trk 351.5/353.2 ps func/shift SS; skew 67.8 ps
+015e,acq_engine,global route,-19.5,-826.9,-0.6,0,,,after setup and hold repair on global route parasitics (244 buffers; 67 hold buffers)
+015e,acq_engine,detailed route,,,,,0,,seven iterations on 12 threads; first attempt stopped in fill on DPL-0050 and was rerun
+015e,acq_engine,final,3.5,0.0,-3.1,,,38144.0,flow SDC with extracted parasitics; hold TNS -16.5 ps at FF; area includes 706384 fillers
+015e,acq_engine,sign-off,3.55,,-3.1,,,18104,signoff run in full: open routing (2 rail shorts) ir (4.40%/3.87%) drc (M6.W.3) slack (hold) clocks (TT slew) electrical (slew); clock report pass on the final database; idle ratio 6.4%

@@ -35,12 +35,16 @@ def cell_power(path):
         fail(f"{path}: no power check in the report")
     if check.get("status") != "pass":
         fail(f"{path}: power check status is {check.get('status')}")
-    figures = dict(report.get("figures", {}))
-    figures.update(check.get("figures", {}))
+    # The check's own figures carry their value in a table; the report's
+    # top-level figures are plain numbers
+    figures = {}
+    for name, value in check.get("figures", {}).items():
+        figures[name] = value.get("value") if isinstance(value, dict) else value
+    figures.update(report.get("figures", {}))
     values = {}
     for name in FIGURES:
         value = figures.get(name)
-        if not isinstance(value, (int, float)):
+        if isinstance(value, bool) or not isinstance(value, (int, float)):
             fail(f"{path}: figure {name} missing or not a number")
         values[name] = float(value)
     cells = values["power_mw"] - values["macro_power_mw"] - values["pad_power_mw"]

@@ -11,7 +11,7 @@ ASAP7 at 1.0 GHz with 20 SRAM macros (four fakeram7_64x256 sample
 windows, sixteen fakeregfile_128x64 grid memories) and about 112,000
 standard cells.
 
-![Layout after the clock tree, run 014](runs/layout.png)
+![Routed layout, run 015](runs/layout.png)
 
 The specification is in `doc/` (reStructuredText): the Acquisition Engine
 Specification (`doc/specification.rst`), the Acquisition Engine Interface
@@ -20,56 +20,58 @@ the review table (`doc/design_review.rst`).
 
 ## Status
 
-**Not signed off.** The RTL, the reference model, the testbench and the
-flow through the clock tree and global routing are in place, and the
-function checks pass: the bench (12 runs), coverage, mutants (28 of 30
-and 17 of 20), and on the synthesized netlist and the netlist after the
-tree also gate-level simulation, equivalence, structure and crossings.
-Run 014 stopped in detailed routing at 1,055 markers. Run 015 traced
-those markers to the double-width rule on the clock trunks (LEF58
-RECTONLY at via landings, `runs/015_router_markers_and_tree.rst`),
-narrowed the rule and routed again; no routed layout, GDS or layout
-sign-off is in the repository yet, and every check that needs them is
-listed in `signoff/pending`. The open items are:
+**Not signed off.** Run 015 took the frozen RTL to a routed GDS with no
+router markers, and `signoff run` ran every check in both modes at every
+corner on it. Setup passes everywhere (+3.55 ps at SS); the function
+checks (bench, coverage, mutants, gate-level simulation on the final
+netlist, equivalence), lvs, crossings, structure, power, sdc and faults
+pass. Six items are open in `signoff/pending`, each with its figure and
+cause (`runs/015_router_markers_and_tree.rst`):
 
-- Detailed routing of run 015 with the narrowed trunk rule reached zero
-  markers in seven iterations (run 014: 1,055 left after 14), then
-  stopped in fill on a missing filler flavour before it saved the
-  database; the stage is fixed and being run again, and the final
-  database, GDS and full sign-off follow it.
-- Clock insertion at SS after the tree (run 015e): `clk_core` 350.4 ps
-  func and 356.0 ps shift, `clk_trk` 351.5 and 353.2 ps, against 350 ps.
-- The idle-power ratio and the static IR drop need the routed layout.
-- The design holds about 111,000 cells against the 50,000 first
-  estimated; the lane count stays 8 (`runs/002_first_synthesis.rst`).
+- hold at FF: -3.1 ps on 16 endpoints;
+- slew: 21 pins over 0.32 ns at SS, and one clock pin at 75 ps against
+  60 ps at TT;
+- static IR drop: 4.40% on VDD and 3.87% on VSS against 3%, at the grid
+  macros;
+- DRC M6.W.3: the clock trunks' double-width M6 is an even multiple of
+  the minimum width;
+- two shorts of an M2 supply rail with the obstruction of the window A
+  capture macros.
+
+The next steps are an ECO on the routed database for hold and slew, an
+odd-multiple or single M6 width in the trunk rule, a rail cut at the
+capture macros, and a denser grid over the grid macros. The design holds
+about 111,000 cells against the 50,000 first estimated; the lane count
+stays 8 (`runs/002_first_synthesis.rst`).
 
 The RTL is frozen at commit 9f5ac48. Later RTL changes need a
 reason from a report, a review or a failing test.
 
 The table gives each target of the specification against the measured
-result and the run that gave it. Run 014 figures are from commit 46e8098,
-whose RTL and flow scripts it used; run 015 figures are from commit
-08afc30 (the same RTL, synthesis, floorplan and placement, with the tree
-and routing stages changed).
+result and the run that gave it. Run 015 figures come from the flow of
+commit 6c47d5c (RTL frozen at 9f5ac48); its sign-off run used the
+configuration and pending list of the commit that records it in
+`runs/signoff.csv`. Run 014 figures are from commit 46e8098.
 Runs are listed in `runs/runs.csv`; the macros have typical-only timing
 views, so every figure on a macro path is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS (0.63 V, 100 C, 5% OCV), 1.0 GHz | slack >= 0 | +1.0 ps placed (ideal clocks, 014); +0.1 ps after the tree, -19.5 ps at global route after repair | 015e |
-| Hold at FF | slack >= 0 | +5.0 ps after the tree, -0.6 ps at global route after repair | 015e |
-| Uncertainty, setup / hold | 30, 60, 300 / 10 ps | as specified in the SDC; `signoff --early` sdc passes | CI early |
-| Port budgets | 450 ps in, 1,000 ps handoff, 4 ns ring | as specified, against the mean clock arrival | CI early |
-| Insertion delay, `clk_core` / `clk_trk` | <= 350 ps | **350.4** / **351.5** ps func SS; **356.0** / **353.2** ps shift SS; 248.3 / 230.8 ps func FF | 015e, placement parasitics |
-| Skew, `clk_core` regions / handoff | <= 80 ps | 67.8 / 7.2 ps func SS; 67.8 / 11.1 ps shift SS | 015e, placement parasitics |
-| Idle power, parked, of full load | <= 15% | not measured | |
-| SLVT share | <= 35% | 1.6% after the tree | 015e |
+| Setup at SS (0.63 V, 100 C, 5% OCV), 1.0 GHz | slack >= 0 | +3.55 ps (sign-off, all corners and modes pass) | 015e |
+| Hold at FF | slack >= 0 | **-3.1 ps**, 16 endpoints, 16.5 ps in all (sign-off) | 015e |
+| Uncertainty, setup / hold | 30, 60, 300 / 10 ps | as specified in the SDC; sign-off sdc passes | 015e |
+| Port budgets | 450 ps in, 1,000 ps handoff, 4 ns ring | as specified, against the mean clock arrival; sign-off constrained passes | 015e |
+| Insertion delay, `clk_core` / `clk_trk` | <= 350 ps | 314.7 / 306.6 ps func SS; 319.1 / 308.5 ps shift SS; 224.2 / 198.7 ps shift FF (final, extracted) | 015e |
+| Skew, `clk_core` regions / handoff | <= 80 ps | 60.2 / 25.2 ps func SS; 60.2 / 27.7 ps shift SS; 51.6 / 39.8 ps shift FF | 015e |
+| Idle power, parked, of full load | <= 15% | 6.4% (3.64 of 56.43 mW standard-cell power at SS, sign-off power check over each window) | 015e |
+| SLVT share | <= 35% | 1.96% of 118,917 cells (`make slvt-share`, final) | 015e |
 | Outline, starting utilization | 3:2 at 52% | 275.724 x 183.870 um core, 51.97% | 014 |
-| Layers | M1-M7 signal, M8-M9 power | signal on M2-M7, grid on M8-M9 in the flow; routed check open | 014 |
-| Static IR drop | <= 3% per rail | not measured (needs the routed layout) | |
+| Layers | M1-M7 signal, M8-M9 power | signal on M2-M7, grid on M8-M9; two M2 rail shorts at the capture macros open | 015e |
+| Static IR drop | <= 3% per rail | **4.40%** VDD, **3.87%** VSS | 015e |
 | Handoff latency | <= 10 `clk_core` cycles | 9 or 10 (`make handoff-latency`) | RTL |
-| Chunk time (bench_chunk_cycles) | <= 1,024 cycles | 1,024 (bench workload) | CI function |
-| Hold buffers (review R9) | planned 10,000, 7,500 um2 | 4,104 cells, 299.2 um2 after the tree (195 on macro inputs) | 015e |
+| Chunk time (bench_chunk_cycles) | <= 1,024 cycles | 1,024 (sign-off goals pass) | 015e |
+| Hold buffers (review R9) | planned 10,000, 7,500 um2 | 4,104 cells, 299.2 um2 after the tree (195 on macro inputs), 67 more at global route | 015e |
+| Scan shift, 16 chains | every chain | 16 chains, 18,325 scan flops, pass on the final database | 015e |
 
 The design is one flat level, so flat timing across a hierarchy does not
 apply.
