@@ -170,3 +170,11 @@ busy window gives 251.96 mW, of which 195.53 mW is macro power, and over
 the parked window 102.21 mW, of which 98.58 mW; standard-cell power is
 56.43 mW at full load and 3.64 mW parked, a ratio of 6.4% against 15%.
 Leakage is 3.4 mW busy and 4.0 mW parked in these figures.
+
+A second full run after the pending list was rewritten (``--record``,
+``runs/signoff.csv``) ended SIGNOFF FAIL with 23 checks passed, routing,
+ir, drc, slack and clocks open, and electrical failed on one item that
+the first run's stale row had hidden: 18 scan ports meet flops with no
+buffer between (``port_buffers``). Its row was added to the pending list
+afterwards. ``make idle-power`` on that run's report: 6.44%, pass.
+

@@ -25,7 +25,7 @@ router markers, and `signoff run` ran every check in both modes at every
 corner on it. Setup passes everywhere (+3.55 ps at SS); the function
 checks (bench, coverage, mutants, gate-level simulation on the final
 netlist, equivalence), lvs, crossings, structure, power, sdc and faults
-pass. Six items are open in `signoff/pending`, each with its figure and
+pass. Seven items are open in `signoff/pending`, each with its figure and
 cause (`runs/015_router_markers_and_tree.rst`):
 
 - hold at FF: -3.1 ps on 16 endpoints;
@@ -36,9 +36,15 @@ cause (`runs/015_router_markers_and_tree.rst`):
 - DRC M6.W.3: the clock trunks' double-width M6 is an even multiple of
   the minimum width;
 - two shorts of an M2 supply rail with the obstruction of the window A
-  capture macros.
+  capture macros;
+- 18 scan ports that meet flops with no port buffer between.
 
-The next steps are an ECO on the routed database for hold and slew, an
+The sign-off run that recorded `runs/signoff.csv` ended SIGNOFF FAIL on
+that last item alone (23 checks passed; routing, ir, drc, slack and
+clocks open); its pending row was added after it.
+
+The next steps are an ECO on the routed database for hold and slew,
+buffers on the scan ports, an
 odd-multiple or single M6 width in the trunk rule, a rail cut at the
 capture macros, and a denser grid over the grid macros. The design holds
 about 111,000 cells against the 50,000 first estimated; the lane count
