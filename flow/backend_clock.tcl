@@ -252,6 +252,54 @@ proc hang_macro {pins root cell {stages 1}} {
 # ----------------------------------------------------------------------
 
 # Clock nets that drive only other clock cells, from the ports down
+# A register sink far from its leaf buffer, such as a reset
+# synchronizer placed by its port, sees the slow end of a long leaf
+# wire (run 015: 75 ps at TT on a pin 124 um away, against 60 ps). Each
+# such sink gets its own buffer halfway along the wire.
+proc split_far_sinks {max_um cell} {
+  set master [[ord::get_db] findMaster $cell]
+  set limit [expr {round($max_um * $::dbu)}]
+  set split [list]
+  foreach net [$::block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm getIoType] ne "INPUT" || [clock_cell_kind [$inst getMaster]] ne "" ||
+          [[$inst getMaster] isBlock]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) > $limit} {
+        lappend split [list $iterm $net [expr {($x + $driver_x) / 2}] [expr {($y + $driver_y) / 2}]]
+      }
+    }
+  }
+  foreach entry $split {
+    lassign $entry iterm net x y
+    set name "clk_far_[llength $::far_buffers]"
+    set buffer [odb::dbInst_create $::block $master $name]
+    set moved [odb::dbNet_create $::block ${name}_net]
+    $moved setSigType CLOCK
+    $iterm disconnect
+    $iterm connect $moved
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $moved
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend ::far_buffers $buffer
+    puts "far sink [[$iterm getInst] getName] on [$net getName] split by $name"
+  }
+  return [llength $split]
+}
+set far_buffers [list]
+
 proc trunk_nets {} {
   set trunks [list]
   set pending [list]

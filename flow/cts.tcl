@@ -52,6 +52,9 @@ set balance_ps       20
 set macro_buffer     BUFx12f_ASAP7_75t_SL
 set macro_feed       2
 
+set far_sink_um      60
+set far_buffer       BUFx4f_ASAP7_75t_SL
+
 set hold_margin_ps   15
 set setup_margin_ps  0
 
@@ -243,6 +246,7 @@ foreach entry $macro_pins {
 dict for {key pins} $macro_groups {
   hang_macro $pins [$block findNet [lindex $key 1]] $macro_buffer $macro_feed
 }
+set far_sink_count [split_far_sinks $far_sink_um $far_buffer]
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------
@@ -272,12 +276,13 @@ foreach inst $root_cells {
 # Trunk rule
 # ----------------------------------------------------------------------
 
-# Double spacing from M4 up and double width on M6 and M7 only. Double
+# Double spacing from M4 up and triple width on M6 and M7 only. Double
 # width on every layer left the router's markers on the trunk nets' via
 # landings (LEF58 RECTONLY on M2 to M5: 3,088 of 7,552 markers after the
-# second iteration of run 014, all but 321 of them on clock nets; Rect
-# Only markers were 921 of the 1,055 left after the 14th).
-create_ndr -name clock_trunk -spacing {M4:M7 *2} -width {M6:M7 *2}
+# second iteration of run 014). The deck forbids an M6 or M7 width that
+# is an even multiple of the minimum (M6.W.3, M7.W.3; run 015), so the
+# wide layers take three times the minimum.
+create_ndr -name clock_trunk -spacing {M4:M7 *2} -width {M6:M7 *3}
 set trunk_rule [$block findNonDefaultRule clock_trunk]
 set trunk_count 0
 foreach net [trunk_nets] {
@@ -330,5 +335,6 @@ report_hold_buffers $hold_buffers $reports/6_cts_hold.txt
 set summary [open $reports/6_cts_clock.txt w]
 puts $summary [format "%-28s %8d" "trunk nets on clock_trunk" $trunk_count]
 puts $summary [format "%-28s %8d" "macro clock pins" [llength $macro_pins]]
+puts $summary [format "%-28s %8d" "far sinks split" $far_sink_count]
 close $summary
 source flow/report.tcl

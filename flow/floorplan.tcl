@@ -110,7 +110,35 @@ proc find_macros {master_name pattern} {
 proc place {inst x y orient} {
   place_macro -macro_name [$inst getName] -location [list [to_microns $x] [to_microns $y]] \
     -orientation $orient
+  if {[rail_overlap $inst]} {
+    set step [expr {[[$inst getBBox] yMax] + $::m4_step > $::core_y1 ? -$::m4_step : $::m4_step}]
+    $inst setPlacementStatus NONE
+    place_macro -macro_name [$inst getName] \
+      -location [list [to_microns $x] [to_microns [expr {[[$inst getBBox] yMin] + $step}]]] \
+      -orientation $orient
+    if {[rail_overlap $inst]} {
+      error "[$inst getName] edge still meets a supply rail"
+    }
+  }
   $inst setPlacementStatus FIRM
+}
+
+# The followpins rails are centred on the row boundaries. After the
+# track snap a macro edge can sit a few nanometres inside a rail, which
+# is a short with the macro's obstruction (run 015, window A), so such a
+# macro is moved one M4 track away from the rail.
+set m4_step    [lindex [[$block findTrackGrid [[$block getTech] findLayer M4]] getGridPatternY 0] 2]
+set rail_half  [to_dbu [expr {[lindex $rail_m2 0] / 2.0}]]
+
+proc rail_overlap {inst} {
+  set box [$inst getBBox]
+  foreach edge [list [$box yMin] [$box yMax]] {
+    set offset [expr {($edge - $::core_y0) % $::row_h}]
+    if {$offset < $::rail_half || $::row_h - $offset < $::rail_half} {
+      return 1
+    }
+  }
+  return 0
 }
 
 set capture_master [[ord::get_db] findMaster $capture_macro]

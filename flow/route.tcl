@@ -65,8 +65,10 @@ if {$overflow > 0} {
 # Repair on global route parasitics
 # ----------------------------------------------------------------------
 
-# Routed wires read slower than the placement estimate, so setup is
-# repaired again here, then hold, and only the touched nets rerouted
+# Routed wires read slower than the placement estimate, so slews and
+# setup are repaired again here, then hold, and only the touched nets
+# rerouted. Without the slew repair, 21 pins of run 015 were over the
+# 320 ps limit at SS after routing.
 set hold_margin_ps 10
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
@@ -75,6 +77,7 @@ report_worst_slack -min
 report_tns
 
 global_route -start_incremental
+repair_design
 repair_timing -setup -setup_margin $setup_margin_ps -max_buffer_percent $max_buffer_percent
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $max_buffer_percent
 detailed_placement

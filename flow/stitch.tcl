@@ -363,6 +363,64 @@ if {$elements_total != $flop_count} {
   error "stitched $elements_total of $flop_count scan flops"
 }
 
+# ----------------------------------------------------------------------
+# Scan port buffers
+# ----------------------------------------------------------------------
+
+# Ports that had no loads or only a tie before stitching got no buffer
+# in placement, so each scan port that now meets a flop gets one here.
+# A scan_in buffer sits at its pin. A scan_out buffer sits beside the
+# last flop, whose output also feeds the logic, so that the port wire
+# stays off that net (run 015: the slowest slews at SS were on it).
+set port_buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
+set port_buffer_count 0
+
+proc near_core {x y} {
+  set row [expr {[[lindex [$::block getRows] 0] getSite] getHeight]}]
+  set x [expr {max([$::core xMin], min($x, [$::core xMax] - 2 * $row))}]
+  set y [expr {max([$::core yMin], min($y, [$::core yMax] - $row))}]
+  return [list $x $y]
+}
+
+proc add_port_buffer {name input output x y} {
+  set buffer [odb::dbInst_create $::block $::port_buffer_master $name]
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation {*}[near_core $x $y]
+  $buffer setPlacementStatus PLACED
+  incr ::port_buffer_count
+}
+
+set core [$block getCoreArea]
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  set net [$port getNet]
+  set loads [$net getITerms]
+  if {!([llength $loads] == 1 && [is_buffer [[lindex $loads 0] getInst]])} {
+    set buffered [new_net "scan_in_${chain}_buffered"]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $buffered
+    }
+    set box [$port getBBox]
+    add_port_buffer "scan_in_${chain}_buffer" $net $buffered [$box xMin] [$box yMin]
+  }
+
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set net [$port getNet]
+  set driver [net_driver $net]
+  if {$driver eq "NULL"} {
+    error "scan_out\[$chain\] has no driver"
+  }
+  if {!([is_buffer [$driver getInst]] && [llength [$net getITerms]] == 1)} {
+    set port_net [new_net "scan_out_${chain}_port"]
+    $port disconnect
+    $port connect $port_net
+    lassign [$driver getAvgXY] found x y
+    add_port_buffer "scan_out_${chain}_buffer" $net $port_net $x $y
+  }
+}
+
 # Tie cells left without loads by the scan_out swap
 foreach inst [$block getInsts] {
   if {![string match TIE* [[$inst getMaster] getName]]} {
@@ -460,6 +518,7 @@ puts $summary [format "%-24s %8d" "shortest chain" [tcl::mathfunc::min {*}$chain
 puts $summary [format "%-24s %8d" "longest chain" [tcl::mathfunc::max {*}$chain_lengths]]
 puts $summary [format "%-24s %8d" "synchronizer pairs" [dict size $second_of]]
 puts $summary [format "%-24s %8d" "lockup latches" $lockup_count]
+puts $summary [format "%-24s %8d" "scan port buffers" $port_buffer_count]
 puts $summary [format "%-24s %8d" "clock gates on scan_en" $gates_connected]
 foreach domain {core trk ring} {
   puts $summary [format "%-24s %8d" "flops $domain" [total_size [dict get $units $domain]]]

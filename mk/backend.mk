@@ -5,11 +5,12 @@
 
 TIMED = /usr/bin/time -v -o
 
-.PHONY: stitch cts route final gds clock_report
+.PHONY: stitch cts route eco final gds clock_report
 
 stitch:       $(BUILD)/5_stitch.odb
 cts:          $(BUILD)/6_cts.odb
 route:        $(BUILD)/7_route.odb
+eco:          $(BUILD)/7_eco.odb
 final:        $(BUILD)/8_final.odb
 gds:          $(BUILD)/8_final.odb
 
@@ -29,8 +30,16 @@ $(BUILD)/7_route.odb: $(BUILD)/6_cts.odb $(call content,$(SDC) flow/route.tcl $(
 	$(TIMED) $(BUILD)/logs/7_route.time \
 	  $(OPENROAD) -log $(BUILD)/logs/7_route.log flow/route.tcl
 
+$(BUILD)/7_route.spef: $(BUILD)/7_route.odb $(call content,flow/extract.tcl $(COMMON))
+	EXTRACT_DB=$< EXTRACT_SPEF=$@ $(OPENROAD) -log $(BUILD)/logs/7_extract.log flow/extract.tcl
+
+# Slew and hold repair on the routed database, rerun from its input alone
+$(BUILD)/7_eco.odb: $(BUILD)/7_route.odb $(BUILD)/7_route.spef $(call content,$(SDC) flow/eco.tcl $(COMMON))
+	$(TIMED) $(BUILD)/logs/7_eco.time \
+	  $(OPENROAD) -log $(BUILD)/logs/7_eco.log flow/eco.tcl
+
 # One session writes the database, DEF, netlist, SPEF, GDS and picture
-$(BUILD)/8_final.odb: $(BUILD)/7_route.odb $(call content,$(SDC) flow/final.tcl flow/report.tcl $(COMMON))
+$(BUILD)/8_final.odb: $(BUILD)/7_eco.odb $(call content,$(SDC) flow/final.tcl flow/report.tcl $(COMMON))
 	STAGE=8_final $(TIMED) $(BUILD)/logs/8_final.time \
 	  $(OPENROAD) -log $(BUILD)/logs/8_final.log flow/final.tcl
 

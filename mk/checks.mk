@@ -16,7 +16,7 @@ CELL_MODELS   := scripts/xcheck/cell_models.py
 .PHONY: xcheck xcheck-fault handoff-latency handoff-latency-fault slvt-share idle-power idle-power-fault
 .PHONY: ring-pair ring-pair-fault
 
-project-checks: xcheck handoff-latency ring-pair slvt-share idle-power scan-shift
+project-checks: xcheck handoff-latency ring-pair slvt-share power-standin idle-power drop-map scan-shift
 
 project-checks-faults: xcheck-fault handoff-latency-fault ring-pair-fault scan-shift-fault idle-power-fault
 
@@ -74,18 +74,31 @@ slvt-share: $(SLVT_DB)
 # Idle power
 # ----------------------------------------------------------------------
 
-# The sign-off command's power check, on the final netlist with its
-# extracted parasitics at SS, once over the workload's full-load window
-# (signoff/acq_engine.toml, from the whole sign-off run) and once over
-# its parked window (signoff/acq_engine_idle.toml, power check alone).
-# The ratio of standard-cell power is taken by scripts/idle_ratio.py.
-POWER_BUSY_REPORT ?= build/signoff/acq_engine/report.json
+# The sign-off command's power and ir checks refuse the specification's
+# macro_mw of 0.0 on the 128x64 register file, so both run on the
+# stand-in limits of signoff/acq_engine_power_limits.toml (0.001 mW on
+# each 128x64), on the final netlist with its extracted parasitics at
+# SS: power and drop over the workload's full-load window, and power
+# alone over its parked window. The ratio of standard-cell power is
+# taken by scripts/idle_ratio.py, and the drop map by
+# scripts/drop_map.py.
+SIGNOFF_VARS      ?=
+POWER_BUSY_OUT    ?= build/signoff/acq_engine_power
 POWER_IDLE_OUT    ?= build/signoff/acq_engine_idle
 IDLE_LIMIT_PCT    ?= 15
+DROP_MAP          ?= runs/drop_map.png
+
+.PHONY: power-standin idle-power idle-power-fault drop-map
+
+power-standin:
+	signoff run signoff/acq_engine_power.toml --only power,ir --out $(POWER_BUSY_OUT) $(SIGNOFF_VARS) -j 4
+
+drop-map:
+	python3 scripts/drop_map.py $(POWER_BUSY_OUT)/ir $(DROP_MAP) 3
 
 idle-power:
-	signoff run signoff/acq_engine_idle.toml --only power --out $(POWER_IDLE_OUT)
-	python3 scripts/idle_ratio.py $(POWER_BUSY_REPORT) $(POWER_IDLE_OUT)/report.json $(IDLE_LIMIT_PCT)
+	signoff run signoff/acq_engine_idle.toml --only power --out $(POWER_IDLE_OUT) $(SIGNOFF_VARS) -j 4
+	python3 scripts/idle_ratio.py $(POWER_BUSY_OUT)/report.json $(POWER_IDLE_OUT)/report.json $(IDLE_LIMIT_PCT)
 
 # A parked power of 25% and a report without its macro figure must fail
 idle-power-fault:

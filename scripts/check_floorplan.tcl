@@ -296,6 +296,77 @@ if {$clock eq "NULL"} {
 }
 
 # ----------------------------------------------------------------------
+# Supply rails at macros
+# ----------------------------------------------------------------------
+
+# Obstruction of a placed macro in die coordinates, for the four
+# orientations that the macro check allows
+proc placed_box {inst box} {
+  set master [$inst getMaster]
+  set width  [$master getWidth]
+  set height [$master getHeight]
+  set x0 [$box xMin]
+  set y0 [$box yMin]
+  set x1 [$box xMax]
+  set y1 [$box yMax]
+  switch [$inst getOrient] {
+    MY   { lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1 }
+    MX   { lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1 }
+    R180 {
+      lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1
+      lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1
+    }
+  }
+  set origin [$inst getBBox]
+  return [list [expr {[$origin xMin] + $x0}] [expr {[$origin yMin] + $y0}] \
+               [expr {[$origin xMin] + $x1}] [expr {[$origin yMin] + $y1}]]
+}
+
+set obstructions [dict create]
+foreach inst $macros {
+  foreach box [[$inst getMaster] getObstructions] {
+    set layer [$box getTechLayer]
+    if {$layer eq "NULL"} {
+      continue
+    }
+    dict lappend obstructions [$layer getName] [list [$inst getName] [placed_box $inst $box]]
+  }
+}
+
+# A followpins rail that overlaps a macro obstruction is a short in the
+# routed layout, even by a few nanometres at the macro edge
+set rail_count 0
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    fail "no $net_name net"
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getWireShapeType] ne "FOLLOWPIN"} {
+        continue
+      }
+      incr rail_count
+      set layer [[$box getTechLayer] getName]
+      if {![dict exists $obstructions $layer]} {
+        continue
+      }
+      foreach entry [dict get $obstructions $layer] {
+        lassign $entry name obstruction
+        lassign $obstruction x0 y0 x1 y1
+        if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+          fail "$net_name rail on $layer at y [to_microns [$box yMin]] to [to_microns [$box yMax]] enters the obstruction of $name ([to_microns $y0] to [to_microns $y1])"
+        }
+      }
+    }
+  }
+}
+if {$rail_count == 0} {
+  fail "no followpins rails in the database"
+}
+
+# ----------------------------------------------------------------------
 # Routing layers in the flow settings
 # ----------------------------------------------------------------------
 

@@ -18,11 +18,18 @@ ir_drop_pct = 3
 top_layer        = "M7"
 top_supply_layer = "M9"
 
-# Macro power at full activity, added to the workload's
+# Macro power at full activity. The specification assumes 8 mW per
+# 64x256 and 4 mW per 128x64 macro in all. macro_mw is added to each
+# macro's own Liberty power, which at 1 GHz is 2.69 mW for each clock pin
+# (1.345 pJ rise and fall) and 0.13 mW leakage: 2.82 mW for the 64x256
+# (one clock) and 5.51 mW for the 128x64 (two clocks). The 64x256 gets
+# the difference, 8.02 mW in all. The 128x64's Liberty power alone is
+# above 4 mW, so nothing is added and the check stays above the
+# specification there.
 [power]
 corner                      = "SS"
-macro_mw.fakeram7_64x256    = 8.0
-macro_mw.fakeregfile_128x64 = 4.0
+macro_mw.fakeram7_64x256    = 5.2
+macro_mw.fakeregfile_128x64 = 0.0
 
 # ----------------------------------------------------------------------
 # Clocks
@@ -90,3 +97,9 @@ output_ns = [0.0, 4.0]
 [[goal]]
 figure = "bench_chunk_cycles"
 max    = 1024
+
+# Outline at RTL freeze: core 275.724 x 183.870 um at 51.97% starting
+# utilization, 3:2, with a margin of 2.160 um a side
+[[goal]]
+figure = "die_area_um2"
+max    = 52702

@@ -3,7 +3,7 @@
 # Acquisition engine sign-off configuration
 # ----------------------------------------------------------------------
 
-include = "signoff/acq_engine_base.toml"
+include = ["signoff/acq_engine.limits.toml", "signoff/acq_engine_base.toml"]
 
 # Power, and the static drop that follows from it, are taken at full
 # load: the workload's stretch of whole frames with both acquisitions

@@ -1,11 +1,8 @@
 # ----------------------------------------------------------------------
 # acq_engine_base.toml
-# Acquisition engine sign-off configuration, shared by the sign-off run
-# (acq_engine.toml) and the parked-power run (acq_engine_idle.toml),
-# which differ only in the workload window that gives power
+# Settings shared by the sign-off run and the power runs
 # ----------------------------------------------------------------------
 
-include  = "signoff/acq_engine.limits.toml"
 design   = "design.json"
 patience = 3
 
