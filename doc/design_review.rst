@@ -34,7 +34,7 @@ test or run that covers it. Bench runs are named by their plusargs
    * - R3
      - At lane counts other than 8 the last group of a chunk is partial and its spare lanes wrap onto delays 0 to 3.
      - high if L is not 8
-     - The lane count stays 8, so no lane is ever spare. The first synthesis is 2.2 times the planned size, but six lanes would still be about 90,000 cells and would miss the chunk-time goal of 1,024 cycles.
+     - The lane count stays 8, so no lane is ever spare. One history word of 32 samples serves all lanes (Specification, section 2.3), and from 6 to 10 lanes only 8 divides both the 512 delays of a chunk and the word, so only at 8 is the chunk time exactly 8,192 / L cycles. At six lanes it would be 86 groups of 16 cycles, 1,376 against 1,366, and every lane count below 8 misses the chunk-time goal of 1,024 cycles. The planned size is corrected to about 112,000 synthesized cells (111,342 at RTL freeze) rather than cutting lanes.
      - First synthesis record (``runs/002_first_synthesis.rst``).
    * - R4
      - ``hof_lost`` on a 1,000 ps ``clk_trk`` budget fails setup into a ``clk_core`` register, and a one-cycle pulse is seen twice.

@@ -376,7 +376,7 @@ set port_buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
 set port_buffer_count 0
 
 proc near_core {x y} {
-  set row [expr {[[lindex [$::block getRows] 0] getSite] getHeight]}]
+  set row [[[lindex [$::block getRows] 0] getSite] getHeight]
   set x [expr {max([$::core xMin], min($x, [$::core xMax] - 2 * $row))}]
   set y [expr {max([$::core yMin], min($y, [$::core yMax] - $row))}]
   return [list $x $y]

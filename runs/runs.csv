@@ -51,3 +51,5 @@ run,netlist,stage,wns_ps,tns_ps,hold_ps,overflow,drc_count,area_um2,result
 015e,acq_engine,detailed route,,,,,0,,seven iterations on 12 threads; first attempt stopped in fill on DPL-0050 and was rerun
 015e,acq_engine,final,3.5,0.0,-3.1,,,38144.0,flow SDC with extracted parasitics; hold TNS -16.5 ps at FF; area includes 706384 fillers
 015e,acq_engine,sign-off,3.55,,-3.1,,,18104,signoff run in full: open routing (2 rail shorts) ir (4.40%/3.87%) drc (M6.W.3) slack (hold) clocks (TT slew) electrical (slew); clock report pass on the final database; idle ratio 6.4%
+015e,acq_engine,power stand-in,,,,,,,power and ir on the stand-in limits (macro_mw 5.2 per 64x256 and 0.001 per 128x64): 176.8 mW with 120.3 mW macros; drop 2.59% VDD 2.30% VSS
+015f,acq_engine,eco,3.54,0.0,8.05,,0,,ECO stage on run 015e's routed database: 18 slew buffers in 9 nets and 88 hold buffers (106 cells and 201 nets rerouted); first try extracted in the same session and the router failed on the rewritten wires (1.1 million markers then a crash); final stage figures with the flow SDC

@@ -3,11 +3,11 @@
 
 The sign-off command's power check gives the power of the final netlist,
 with its extracted parasitics, at SS, over a window of the workload. The
-full-load run (signoff/acq_engine.toml, window busy_start_ns to
+full-load run (signoff/acq_engine_power.toml, window busy_start_ns to
 busy_end_ns) and the parked run (signoff/acq_engine_idle.toml, window
 idle_start_ns to idle_end_ns) each leave a report.json. The ratio is
 standard-cell power, the total less the macro and pad terms, parked over
-full load, against the 15% of the requirements.
+full load, against the specification's 15%.
 
 Usage: idle_ratio.py BUSY_REPORT IDLE_REPORT [LIMIT_PCT]
 Prints IDLE RATIO PASS or IDLE RATIO FAIL; exits 1 on a miss or on any
