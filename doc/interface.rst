@@ -114,6 +114,40 @@ A request is dropped while ``rst_trk_n`` or ``rst_core_n`` is asserted.
 A restart from ``hof_lost`` and a ring START in the same cycle start one
 acquisition.
 
+3.3 Restart Latency
+-------------------
+
+A request that starts an acquisition must first cross into ``clk_core``,
+and the engine then needs three ``clk_core`` cycles to start its regional
+clocks before it takes a beat. Until then ``smp_start`` is ignored. From
+the edge given below on, the first ``smp_start`` with ``smp_valid`` is
+beat 0 of frame 0.
+
+A ``hof_lost`` request crosses on the handshake between the two related
+clocks (section 5), so its latency is exact. Its edges are counted on
+``clk_core`` from edge ``e``, the one that coincides with the ``clk_trk``
+edge that samples the request (the first with ``hof_lost`` at 1). A START
+crosses from ``clk_ring`` through a two-register synchronizer, so its
+latency varies by one cycle. Its edges are counted on ``clk_core`` after
+the ``clk_ring`` edge that follows the one on which byte 2 of the CTRL
+write is sampled. The table gives the last edge on which ``smp_start``
+is ignored and the first on which it can be beat 0.
+
+============ ============================= ============== ==================
+Request      Edges counted                 Last ignored   First taken
+============ ============================= ============== ==================
+``hof_lost`` from ``e``                    ``e + 6``      ``e + 7``
+START        after the ``clk_ring`` edge   7th or 8th     8th or 9th
+             that follows byte 2
+============ ============================= ============== ==================
+
+For a START the later pair applies when the synchronizer takes one cycle
+more, so a beat 0 on the 9th edge or later is always in time. At the
+clock rates of section 1 the 9th edge comes before the next ``clk_ring``
+edge, and byte 0 of the response to the START leaves at least three
+``clk_ring`` cycles after that. A beat 0 sampled after the response has
+begun to leave is therefore always in time.
+
 4. Register Ring
 ================
 

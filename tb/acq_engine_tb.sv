@@ -959,6 +959,23 @@ module acq_engine_tb;
     arm_handoff(serial + 1, case_expect, 1'b1);
   endtask
 
+  // hof_lost sampled lead clk_core edges ahead of the next beat 0, which
+  // opens frame serial + 1
+  task automatic pulse_lost_before_frame(input int lead, output int serial);
+    longint beat0;
+    sync_to_frame(serial);
+    beat0 = beat0_edge[serial] + FRAME_BEATS;
+    if (!trk_edge(beat0 - lead)) begin
+      shift_stream();
+      beat0 = beat0 + 1;
+    end
+    pulse_lost_at(beat0 - lead);
+    wait_frame(serial + 1);
+    if (beat0_edge[serial + 1] != beat0) begin
+      fail($sformatf("beat 0 at edge %0d, placed for edge %0d", beat0_edge[serial + 1], beat0));
+    end
+  endtask
+
   // Waits for the last beat of the final window and predicts hof_valid
   task automatic predict_handoff(output longint tv);
     while (!window_end_edge.exists(handoff_final_serial)) @(posedge clk_core);
@@ -1167,6 +1184,18 @@ module acq_engine_tb;
     // Once the level has fallen, a pulse is a request again
     start_by_lost(1'b1);
     stop_engine();
+
+    // Restart latency, last ignored beat 0
+    pulse_lost_before_frame(6, serial);
+    arm_handoff(serial + 2, case_expect, 1'b1);
+    note($sformatf("request 6 edges ahead of frame %0d, frame 0 is %0d", serial + 1, handoff_first_serial));
+    wait_handoff(STATUS_DONE);
+
+    // Restart latency, first beat 0 taken
+    pulse_lost_before_frame(7, serial);
+    arm_handoff(serial + 1, case_expect, 1'b1);
+    note($sformatf("request 7 edges ahead of frame %0d, frame 0 is %0d", serial + 1, handoff_first_serial));
+    wait_handoff(STATUS_DONE);
   endtask
 
   // ==========================================================================
@@ -1786,7 +1815,7 @@ module acq_engine_tb;
       "cases":      watchdog_ns = 460000.0;
       "ties":       watchdog_ns = 150000.0;
       "n8":         watchdog_ns = 340000.0;
-      "lost":       watchdog_ns = 230000.0;
+      "lost":       watchdog_ns = 330000.0;
       "ring":       watchdog_ns = 60000.0;
       "rst_ring":   watchdog_ns = 120000.0;
       "rst_core":   watchdog_ns = 150000.0;
