@@ -361,9 +361,12 @@ scan-shift``, 1,162 bits through each chain), and every chain passed.
 ========
 
 ``make views`` writes the hand-off views into ``build/views``: the GDS,
-the LEF abstract, Liberty timing views at SS and FF, the gate-level
-netlist, the SPEF and the SDC of each mode. It was not run on the
-database of run 015e.
+DEF and SPEF of the final database, the LEF abstract, Liberty timing
+models at SS, TT and FF with an early model of each for hold, the
+gate-level netlist with and without fill and taps, and the constraints of
+each mode at each corner. The Acquisition Engine Hand-off Views document
+describes the set, and ``make views-check`` times two engines in series
+on the ring from these views against the block's own sign-off.
 
 10. Not Covered
 ===============

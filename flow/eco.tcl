@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------
 # eco.tcl
-# Slew and hold repair on the routed database
+# Timing, slew and hold repair on a routed database
 # ----------------------------------------------------------------------
 
 source flow/config.tcl
@@ -8,10 +8,12 @@ source flow/lib.tcl
 
 set build   $::env(BUILD)
 set reports $build/reports
+set input   $::env(ECO_INPUT)
+set output  $::env(ECO_OUTPUT)
 set route_thread_count 12
 set_thread_count $route_thread_count
 
-read_db $build/7_route.odb
+read_db $build/$input.odb
 source $platform_dir/liberty_suppressions.tcl
 define_corners slow fast
 foreach lib [concat $slow_libs $macro_libs] {
@@ -36,8 +38,8 @@ set_routing_layers -signal $bottom_layer-$top_layer -clock [join $clock_layers -
 # Parasitics of the routed design
 # ----------------------------------------------------------------------
 
-read_spef -corner slow $build/7_route.spef
-read_spef -corner fast $build/7_route.spef
+read_spef -corner slow $build/$input.spef
+read_spef -corner fast $build/$input.spef
 set_propagated_clock [all_clocks]
 
 proc report_state {file} {
@@ -50,7 +52,7 @@ proc report_state {file} {
   report_checks -path_delay min -scenes fast -group_path_count 20 -format end
   sta::redirect_file_end
 }
-report_state $reports/7_eco_before.txt
+report_state $reports/${output}_before.txt
 
 # ----------------------------------------------------------------------
 # Repair
@@ -67,9 +69,20 @@ global_route -start_incremental
 # The placement estimate after global route missed about 3 ps of hold
 # at FF and some slews against the extracted wires, so the repair works
 # on the extraction, with a margin for the 5% derate of sign-off
-set eco_hold_margin_ps 8
-repair_design
-repair_timing -setup -setup_margin $setup_margin_ps -max_buffer_percent 2
+set eco_hold_margin_ps  8
+set eco_setup_margin_ps 5
+if {$::env(ECO_ROUND) == 1} {
+  repair_design
+  repair_timing -setup -setup_margin $setup_margin_ps -max_buffer_percent 2
+} else {
+  # New nets carry no extracted wire, so the first round's setup repair
+  # judged its buffers by a wire load model, and the path through one
+  # missed by 40 ps once routed (run 016). The second round works on the
+  # first round's extraction and only resizes, so that every net keeps
+  # its extracted parasitics.
+  repair_timing -setup -setup_margin $eco_setup_margin_ps -skip_buffering \
+    -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
+}
 repair_timing -hold -hold_margin $eco_hold_margin_ps -max_buffer_percent 2
 
 # Only new and resized cells may move in legalization
@@ -126,8 +139,37 @@ global_route -end_incremental
 # Detailed route of the changed nets
 # ----------------------------------------------------------------------
 
-set drc_file $reports/7_eco_drc.rpt
-detailed_route -output_drc $drc_file -drc_report_iter_step 5 -verbose 1
+# The router can stop on a pin of an untouched net next to a new cell
+# that has no access point with the old wire in place (DRT-1231, run
+# 016). Those nets lose their wires too, and routing starts again.
+set drc_file $reports/${output}_drc.rpt
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $drc_file -drc_report_iter_step 5 -verbose 1} message]
+  set router_log [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  if {$attempt == 4 || ![string match *DRT-1231* $message]} {
+    error $message
+  }
+  set released 0
+  foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $router_log] {
+    set split [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+    set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
+    set net [$iterm getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      dict set rerouted $net 1
+      incr released
+    }
+  }
+  if {$released == 0} {
+    error $message
+  }
+  puts "pin access: $released more nets rerouted, attempt [expr {$attempt + 1}]"
+}
 
 set markers 0
 set report [open $drc_file r]
@@ -146,7 +188,7 @@ filler_placement $fillers
 global_connect
 check_placement -verbose
 
-write_db $build/7_eco.odb
+write_db $build/$output.odb
 
 # ----------------------------------------------------------------------
 # Reports
@@ -154,7 +196,7 @@ write_db $build/7_eco.odb
 
 # The extracted figures after the change come from the final stage
 
-set summary [open $reports/7_eco_summary.txt w]
+set summary [open $reports/${output}_summary.txt w]
 puts $summary [format "%-28s %10d" "cells changed or added" [llength $changed]]
 puts $summary [format "%-28s %10d" "nets rerouted" [dict size $rerouted]]
 puts $summary [format "%-28s %10d" "router markers" $markers]

@@ -10,7 +10,7 @@ set build   $::env(BUILD)
 set reports $build/reports
 set_thread_count $thread_count
 
-read_db $build/7_eco.odb
+read_db $build/7_eco2.odb
 source $platform_dir/liberty_suppressions.tcl
 define_corners slow fast
 foreach lib [concat $slow_libs $macro_libs] {

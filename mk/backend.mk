@@ -10,7 +10,7 @@ TIMED = /usr/bin/time -v -o
 stitch:       $(BUILD)/5_stitch.odb
 cts:          $(BUILD)/6_cts.odb
 route:        $(BUILD)/7_route.odb
-eco:          $(BUILD)/7_eco.odb
+eco:          $(BUILD)/7_eco2.odb
 final:        $(BUILD)/8_final.odb
 gds:          $(BUILD)/8_final.odb
 
@@ -30,16 +30,24 @@ $(BUILD)/7_route.odb: $(BUILD)/6_cts.odb $(call content,$(SDC) flow/route.tcl $(
 	$(TIMED) $(BUILD)/logs/7_route.time \
 	  $(OPENROAD) -log $(BUILD)/logs/7_route.log flow/route.tcl
 
-$(BUILD)/7_route.spef: $(BUILD)/7_route.odb $(call content,flow/extract.tcl $(COMMON))
-	EXTRACT_DB=$< EXTRACT_SPEF=$@ $(OPENROAD) -log $(BUILD)/logs/7_extract.log flow/extract.tcl
+# Extraction of a routed database, in a session of its own, kept for
+# a rerun of the stage that reads it
+.PRECIOUS: $(BUILD)/7_%.spef
+$(BUILD)/7_%.spef: $(BUILD)/7_%.odb $(call content,flow/extract.tcl $(COMMON))
+	EXTRACT_DB=$< EXTRACT_SPEF=$@ $(OPENROAD) -log $(BUILD)/logs/$(basename $(notdir $@))_extract.log flow/extract.tcl
 
-# Slew and hold repair on the routed database, rerun from its input alone
+# Two ECO rounds on the routed database, each on the extraction of its
+# input: slew, setup and hold repair, then setup by resizing alone
 $(BUILD)/7_eco.odb: $(BUILD)/7_route.odb $(BUILD)/7_route.spef $(call content,$(SDC) flow/eco.tcl $(COMMON))
-	$(TIMED) $(BUILD)/logs/7_eco.time \
+	ECO_INPUT=7_route ECO_OUTPUT=7_eco ECO_ROUND=1 $(TIMED) $(BUILD)/logs/7_eco.time \
 	  $(OPENROAD) -log $(BUILD)/logs/7_eco.log flow/eco.tcl
 
+$(BUILD)/7_eco2.odb: $(BUILD)/7_eco.odb $(BUILD)/7_eco.spef $(call content,$(SDC) flow/eco.tcl $(COMMON))
+	ECO_INPUT=7_eco ECO_OUTPUT=7_eco2 ECO_ROUND=2 $(TIMED) $(BUILD)/logs/7_eco2.time \
+	  $(OPENROAD) -log $(BUILD)/logs/7_eco2.log flow/eco.tcl
+
 # One session writes the database, DEF, netlist, SPEF, GDS and picture
-$(BUILD)/8_final.odb: $(BUILD)/7_eco.odb $(call content,$(SDC) flow/final.tcl flow/report.tcl $(COMMON))
+$(BUILD)/8_final.odb: $(BUILD)/7_eco2.odb $(call content,$(SDC) flow/final.tcl flow/report.tcl $(COMMON))
 	STAGE=8_final $(TIMED) $(BUILD)/logs/8_final.time \
 	  $(OPENROAD) -log $(BUILD)/logs/8_final.log flow/final.tcl
 
