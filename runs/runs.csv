@@ -53,3 +53,11 @@ run,netlist,stage,wns_ps,tns_ps,hold_ps,overflow,drc_count,area_um2,result
 015e,acq_engine,sign-off,3.55,,-3.1,,,18104,signoff run in full: open routing (2 rail shorts) ir (4.40%/3.87%) drc (M6.W.3) slack (hold) clocks (TT slew) electrical (slew); clock report pass on the final database; idle ratio 6.4%
 015e,acq_engine,power stand-in,,,,,,,power and ir on the stand-in limits (macro_mw 5.2 per 64x256 and 0.001 per 128x64): 176.8 mW with 120.3 mW macros; drop 2.59% VDD 2.30% VSS
 015f,acq_engine,eco,3.54,0.0,8.05,,0,,ECO stage on run 015e's routed database: 18 slew buffers in 9 nets and 88 hold buffers (106 cells and 201 nets rerouted); first try extracted in the same session and the router failed on the rewritten wires (1.1 million markers then a crash); final stage figures with the flow SDC
+016,acq_engine,floorplan,,,,,,,window A capture macros one M4 track up (139.104 um) off the VDD rail; floorplan check 0 rails in an obstruction (4 on run 015e)
+016,acq_engine,cts,-2.9,-11.1,9.3,,,18066.6,32 scan port buffers; one far clock sink split; trunk rule triple width on M6-M7; 3999 hold cells 291.5 um2 (143 on macro inputs)
+016,acq_engine,global route,-10.9,-303.4,6.7,0,,,after slew (19 buffers) setup (246 buffers) and hold (147 buffers) repair on global route parasitics
+016,acq_engine,detailed route,,,,,0,,seven iterations on 12 threads (49 min)
+016,acq_engine,eco,-40.6,-170.4,8.1,,0,,round 1 on the extraction of 7_route: 1 slew buffer 27 hold buffers 3 resized; one DRT-1231 retry; final-stage figures
+016,acq_engine,eco,12.7,0.0,8.1,,0,,round 2 on the extraction of 7_eco: 2 cells resized only
+016,acq_engine,final,12.7,0.0,8.1,,,38144.0,flow SDC with extracted parasitics; area includes fillers
+016,acq_engine,sign-off,12.74,,8.07,,0,18102,signoff run in full: all checks pass but power and ir which cannot run on the locked macro_mw of 0.0 (tool rows); stand-in drop 2.58% VDD 2.30% VSS; idle ratio 6.35%; clock report pass; first full run failed only on five stale pending rows

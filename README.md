@@ -11,73 +11,82 @@ ASAP7 at 1.0 GHz with 20 SRAM macros (four fakeram7_64x256 sample
 windows, sixteen fakeregfile_128x64 grid memories) and about 112,000
 standard cells.
 
-![Routed layout, run 015](runs/layout.png)
+![Routed layout, run 016](runs/layout.png)
+
+![Static drop, VDD left and VSS right, blue no drop to red at 3%, run 016](runs/drop_map.png)
 
 The specification is in `doc/` (reStructuredText): the Acquisition Engine
 Specification (`doc/specification.rst`), the Acquisition Engine Interface
-(`doc/interface.rst`), the integration notes (`doc/integration.rst`) and
+(`doc/interface.rst`), the integration notes (`doc/integration.rst`), the
+hand-off views (`doc/views.rst`), the clock-trunk report
+(`doc/clock_trunk.rst`), the idle-power report (`doc/idle_power.rst`) and
 the review table (`doc/design_review.rst`).
 
 ## Status
 
-**Not signed off.** Run 015 took the frozen RTL to a routed GDS with no
-router markers, and `signoff run` ran every check in both modes at every
-corner on it. Setup passes everywhere (+3.55 ps at SS); the function
-checks (bench, coverage, mutants, gate-level simulation on the final
-netlist, equivalence), lvs, crossings, structure, power, sdc and faults
-pass. Seven items are open in `signoff/pending`, each with its figure and
-cause (`runs/015_router_markers_and_tree.rst`):
+**Not signed off.** Run 016 (flow of commit e23bace, RTL frozen at
+9f5ac48) closes every item that run 015 left open, and the full
+`signoff run` on it passes every check that can run, in both modes at
+every corner: setup +12.74 ps at SS, hold +8.07 ps at FF, no slew,
+capacitance, clock-slew, DRC, short or port-buffer miss, gate-level
+simulation, equivalence, lvs, crossings and the chunk-time and die-area
+goals (`runs/016_closure.rst`, `runs/signoff.csv`).
 
-- hold at FF: -3.1 ps on 16 endpoints;
-- slew: 21 pins over 0.32 ns at SS, and one clock pin at 75 ps against
-  60 ps at TT;
-- static IR drop: 4.40% on VDD and 3.87% on VSS against 3%, at the grid
-  macros;
-- DRC M6.W.3: the clock trunks' double-width M6 is an even multiple of
-  the minimum width;
-- two shorts of an M2 supply rail with the obstruction of the window A
-  capture macros;
-- 18 scan ports that meet flops with no port buffer between.
+Two checks cannot run, and stand in `signoff/pending` with reasons
+starting `tool:`. The locked limits give the fakeregfile_128x64 a
+`power.macro_mw` of 0.0, since its Liberty power alone is above the
+specification's 4 mW, and `signoff` 1.6d refuses a zero ("must be a
+macro of the layout, with a power above zero"). So its power and ir
+checks stop before they measure, and the verdict is SIGNOFF OPEN, not
+PASS. In their place, `make power-standin` runs the same two checks of
+the same command on `signoff/acq_engine_power_limits.toml`, which differs
+from the specification's limits only in giving each 128x64 0.001 mW (16 uW
+stricter in all). On run 016 it gives 176.7 mW at SS (120.3 mW of it
+macros) and a static drop of 2.58% on VDD and 2.30% on VSS against 3%.
 
-The sign-off run that recorded `runs/signoff.csv` ended SIGNOFF FAIL on
-that last item alone (23 checks passed; routing, ir, drc, slack and
-clocks open); its pending row was added after it.
+Other open points:
 
-The next steps are an ECO on the routed database for hold and slew,
-buffers on the scan ports, an
-odd-multiple or single M6 width in the trunk rule, a rail cut at the
-capture macros, and a denser grid over the grid macros. The design holds
-about 111,000 cells against the 50,000 first estimated; the lane count
-stays 8 (`runs/002_first_synthesis.rst`).
+- Mutant 12 (the correlator region's clock gate held open through its
+  test enable) survives the mutant step. Only parked power changes, and
+  no port check or completed proof catches it. Mutants 24, 99 and 100 are
+  proven to change no port (`make mutant-equiv`), and 96 is caught by the
+  bench since the Interface states the restart latency.
+- The release run (`signoff run --release`) cannot pass while the two
+  rows above are open.
+- `make signoff` has not been run end to end on a fresh clone in this
+  state. From run 016's stage times it takes about three and a half hours
+  (synthesis and placement 21 min, tree 14 min, routing 50 min, two ECO
+  rounds 51 min, final 4 min, sign-off 30 min, own checks about 25 min).
 
 The RTL is frozen at commit 9f5ac48. Later RTL changes need a
 reason from a report, a review or a failing test.
 
 The table gives each target of the specification against the measured
-result and the run that gave it. Run 015 figures come from the flow of
-commit 6c47d5c (RTL frozen at 9f5ac48); its sign-off run used the
-configuration and pending list of the commit that records it in
-`runs/signoff.csv`. Run 014 figures are from commit 46e8098.
-Runs are listed in `runs/runs.csv`; the macros have typical-only timing
-views, so every figure on a macro path is an estimate.
+result and the run that gave it. Run 016 figures come from the flow of
+commit e23bace; its sign-off run used the configuration and pending list
+of the commit that records it in `runs/signoff.csv`. Runs are listed in
+`runs/runs.csv`; the macros have typical-only timing views, so every
+figure on a macro path, and the power and drop, are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS (0.63 V, 100 C, 5% OCV), 1.0 GHz | slack >= 0 | +3.55 ps (sign-off, all corners and modes pass) | 015e |
-| Hold at FF | slack >= 0 | **-3.1 ps**, 16 endpoints, 16.5 ps in all (sign-off) | 015e |
-| Uncertainty, setup / hold | 30, 60, 300 / 10 ps | as specified in the SDC; sign-off sdc passes | 015e |
-| Port budgets | 450 ps in, 1,000 ps handoff, 4 ns ring | as specified, against the mean clock arrival; sign-off constrained passes | 015e |
-| Insertion delay, `clk_core` / `clk_trk` | <= 350 ps | 314.7 / 306.6 ps func SS; 319.1 / 308.5 ps shift SS; 224.2 / 198.7 ps shift FF (final, extracted) | 015e |
-| Skew, `clk_core` regions / handoff | <= 80 ps | 60.2 / 25.2 ps func SS; 60.2 / 27.7 ps shift SS; 51.6 / 39.8 ps shift FF | 015e |
-| Idle power, parked, of full load | <= 15% | 6.4% (3.64 of 56.43 mW standard-cell power at SS, sign-off power check over each window) | 015e |
-| SLVT share | <= 35% | 1.96% of 118,917 cells (`make slvt-share`, final) | 015e |
-| Outline, starting utilization | 3:2 at 52% | 275.724 x 183.870 um core, 51.97% | 014 |
-| Layers | M1-M7 signal, M8-M9 power | signal on M2-M7, grid on M8-M9; two M2 rail shorts at the capture macros open | 015e |
-| Static IR drop | <= 3% per rail | **4.40%** VDD, **3.87%** VSS | 015e |
+| Setup at SS (0.63 V, 100 C, 5% OCV), 1.0 GHz | slack >= 0 | +12.74 ps (sign-off, all corners and modes pass) | 016 |
+| Hold at FF | slack >= 0 | +8.07 ps (sign-off, all corners and modes pass) | 016 |
+| Uncertainty, setup / hold | 30, 60, 300 / 10 ps | as specified in the SDC; sign-off sdc passes | 016 |
+| Port budgets | 450 ps in, 1,000 ps handoff, 4 ns ring | as specified, against the mean clock arrival; sign-off constrained passes | 016 |
+| Insertion delay, `clk_core` / `clk_trk` | <= 350 ps | 321.8 / 320.4 ps func SS; 326.1 / 322.3 ps shift SS; 236.0 / 200.9 ps shift FF (final, extracted) | 016 |
+| Skew, `clk_core` regions / handoff | <= 80 ps | 67.9 / 8.0 ps func SS; 67.9 / 10.3 ps shift SS; 65.9 / 23.0 ps shift FF | 016 |
+| Slew, capacitance, fanout | Liberty limits; clock slew <= 60 ps at TT | no pin over (sign-off electrical and clocks pass) | 016 |
+| Idle power, parked, of full load | <= 15% | 6.35% (3.58 of 56.37 mW standard-cell power at SS, power check on the stand-in limits over each window, `make idle-power`) | 016 |
+| SLVT share | <= 35% | 2.01% of 118,808 cells (`make slvt-share`, final) | 016 |
+| Outline, starting utilization | 3:2 at 52% | 275.724 x 183.870 um core, 51.97%; die 52,701 um2 (goal 52,702, sign-off goals pass) | 016 |
+| Layers | M1-M7 signal, M8-M9 power | signal on M2-M7, grid on M8-M9; sign-off routing and drc pass | 016 |
+| Static IR drop | <= 3% per rail | 2.58% VDD, 2.30% VSS on the stand-in limits; the check cannot run on the locked limits (tool) | 016 |
 | Handoff latency | <= 10 `clk_core` cycles | 9 or 10 (`make handoff-latency`) | RTL |
-| Chunk time (bench_chunk_cycles) | <= 1,024 cycles | 1,024 (sign-off goals pass) | 015e |
-| Hold buffers (review R9) | planned 10,000, 7,500 um2 | 4,104 cells, 299.2 um2 after the tree (195 on macro inputs), 67 more at global route | 015e |
-| Scan shift, 16 chains | every chain | 16 chains, 18,325 scan flops, pass on the final database | 015e |
+| Chunk time (bench_chunk_cycles) | <= 1,024 cycles | 1,024 (sign-off goals pass) | 016 |
+| Hold buffers (review R9) | planned 10,000, 7,500 um2 | 3,999 cells, 291.5 um2 after the tree (143 on macro inputs), 147 at global route, 27 in the ECO | 016 |
+| Scan shift, 16 chains | every chain | 16 chains, 18,325 scan flops, 32 port buffers, pass on the final database | 016 |
+| Hand-off views | GDS, LEF, Liberty SS/TT/FF, netlists, SPEF, DEF, SDC | `make views` and `make views-check` (two engines on the ring, within 5 ps of sign-off) | 016 |
 
 The design is one flat level, so flat timing across a hierarchy does not
 apply.
@@ -85,7 +94,7 @@ apply.
 ## Tools
 
 The project needs the installed `signoff` command, which is its sign-off,
-and Yosys (with `read_slang`), OpenROAD, OpenSTA, Verilator, Icarus
+and Yosys (with `read_slang`) and SymbiYosys, OpenROAD, OpenSTA, Verilator, Icarus
 Verilog, KLayout, ImageMagick and Python 3 with NumPy, all as on the
 machine image. The ASAP7 kit and the flow's asap7 platform are read where
 they lie (`$PDK_ROOT/asap7`, `$FLOW_HOME/platforms/asap7`).
@@ -109,8 +118,12 @@ placement, against the 20 aimed at.
 | `make` | synthesis, floorplan, power grid, scan swap and placement under `build/flow/` |
 | `make final` | scan stitching, clock tree, routing, final database and GDS |
 | `make signoff` | everything to GDS, then `signoff run` and the project's own checks and their faults |
-| `make views` | hand-off views in `build/views`: GDS, LEF, Liberty per corner, netlist, SPEF, SDC |
-| `make project-checks` | reset four-state check, handoff latency, ring pair, SLVT share, idle power, scan shift |
+| `make eco` | two ECO rounds on the routed database (`7_eco.odb`, `7_eco2.odb`) before the final views |
+| `make views`, `make views-check` | hand-off views in `build/views` and the two-engine check against sign-off |
+| `make project-checks` | reset four-state check, handoff latency, ring pair, SLVT share, power and drop on the stand-in limits, idle power, drop map, scan shift |
+| `make power-standin` | sign-off's power and ir checks on `signoff/acq_engine_power_limits.toml` |
+| `make mutant-equiv` | equivalence proofs of mutants 24, 99 and 100 (about 5.5 minutes) |
+| `make clock-doc`, `make idle-doc` | regenerate `doc/clock_trunk.rst` and `doc/idle_power.rst` (`REPORT_RUN=` names the run) |
 | `make clock_report` | insertion delay and skew per region, at SS and FF in both modes |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` from the reference model |
 
