@@ -10,13 +10,15 @@ fed by its own front end. Both copies are the same hardened layout. They
 share the register ring, the modem clock generator and the tracking
 loops' clock, and differ only in their position on the ring.
 
-The released layout is that of run 015e. It is not signed off. Hold at
-FF, signal and clock slew, static IR drop, the M6 width rule of the clock
-trunks, two shorts of an M2 rail at the window A capture macros and the
-missing buffers on the scan ports are open, each with its figure in
-``signoff/pending``. Figures below that name a run come from that run's
-final database and change with the closing run. Everything else is set
-by the flow scripts and the constraints.
+The released layout is that of run 016. Every sign-off check that the
+command can run passes on it in both modes at every corner. The power
+and ir checks cannot run on the specification's macro power (a macro
+power of 0.0 is refused by the command), and were run on stand-in limits
+that differ only in 0.001 mW on each 128x64, so the block is not signed
+off. Figures below that name run 016 come from its final database.
+Figures that name run 015e come from the previous layout and were not
+measured again. Everything else is set by the flow scripts and the
+constraints.
 
 2. Outline and Pins
 ===================
@@ -87,23 +89,21 @@ them.
 The specification's limit of 3% per rail is the block's share of the
 chip's drop. The drop of the chip grid up to the M9 pins adds to it and
 must be held within the chip's own share. The table gives the static drop
-of run 015e from sign-off's ir check.
+of run 016 from sign-off's ir check on the stand-in limits
+(``make power-standin``).
 
 ===== ====== ======= ============================================== ======
 Rail  Drop   Drop    Worst point                                    Limit
 ===== ====== ======= ============================================== ======
-VDD   4.40%  27.7 mV ``u_accum.g_grid[3]`` macro (219.154, 135.504) 3%
-VSS   3.87%  24.4 mV ``u_accum.g_grid[2]`` macro (191.884, 135.120) 3%
+VDD   2.58%  16.3 mV ``u_accum.g_grid[3]`` macro (219.154, 135.504) 3%
+VSS   2.30%  14.5 mV ``u_accum.g_grid[2]`` macro (191.884, 135.120) 3%
 ===== ====== ======= ============================================== ======
 
 The drop is static and taken against ideal supplies at all 13 pin shapes
 of each net on M9, at SS (0.63 V), with the power of the testbench's
 full-load window on the final netlist and its extracted parasitics. In
-run 015e that power was 251.96 mW, of which 195.53 mW was macro power,
-because the sign-off configuration of that run added 8.0 mW to each
-64x256 and 4.0 mW to each 128x64 on top of their Liberty power. The
-present limits add less (section 3.3), so the figure of the closing run
-will rest on less macro power. The worst points are the grid macros,
+run 016 that power was 176.7 mW, of which 120.3 mW was macro power
+(section 3.3). The worst points are the grid macros,
 whose M4 supply pins reach the grid only through the M5 straps.
 
 3.3 Macro Power
@@ -387,16 +387,16 @@ or to later work:
 - antennas, since the kit has no antenna rules
 - devices in LVS, since the kit has no device deck and the check traces
   the metal to the cell pins, with the macros as their LEF pins
-- DRC beyond the 111 of 551 windows that the deck ran on in run 015e,
-  and the 19 rules that stock blocks also break
+- DRC beyond the 111 of 551 windows that the deck ran on in run 016,
+  and the 18 rules that stock blocks also break
 - macro timing and power beyond their typical-only abstract views, so
   every figure on a macro path is an estimate
 - separate RC rules for the slow and fast corners, since one set serves
   both
 - glitch power, since the activity comes from a simulation without cell
   delays
-- the Liberty timing views, which no check compares with the block's own
-  timing
+- the Liberty timing views beyond the port paths of two engines on the
+  ring, which ``make views-check`` compares with the block's own sign-off
 - an acquisition with ``test_mode`` at 1 and the stopping of the
   regional clocks while parked, which the testbench does not check and
   which shows only in power
