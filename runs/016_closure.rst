@@ -125,6 +125,12 @@ full sign-off run on run 016 failed only on the pending rows of the five
 items that now pass, and the recorded run followed with those rows
 removed (``runs/signoff.csv``).
 
+``make views`` on the final database wrote 18 files in 36 minutes
+(``runs/016_views.sha256``), and ``make views-check`` passed at SS, TT
+and FF (70 figures of two engines on the ring, each within 5 ps of the
+recorded sign-off run); ``make views-check-fault`` caught a fast model
+under the slow name.
+
 6. Not Checked
 ==============
 

@@ -86,7 +86,7 @@ figure on a macro path, and the power and drop, are estimates.
 | Chunk time (bench_chunk_cycles) | <= 1,024 cycles | 1,024 (sign-off goals pass) | 016 |
 | Hold buffers (review R9) | planned 10,000, 7,500 um2 | 3,999 cells, 291.5 um2 after the tree (143 on macro inputs), 147 at global route, 27 in the ECO | 016 |
 | Scan shift, 16 chains | every chain | 16 chains, 18,325 scan flops, 32 port buffers, pass on the final database | 016 |
-| Hand-off views | GDS, LEF, Liberty SS/TT/FF, netlists, SPEF, DEF, SDC | `make views` and `make views-check` (two engines on the ring, within 5 ps of sign-off) | 016 |
+| Hand-off views | GDS, LEF, Liberty SS/TT/FF, netlists, SPEF, DEF, SDC | 18 files (`runs/016_views.sha256`); `make views-check` passes at SS, TT and FF, 70 figures of two engines on the ring each within 5 ps of sign-off | 016 |
 
 The design is one flat level, so flat timing across a hierarchy does not
 apply.
