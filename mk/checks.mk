@@ -14,11 +14,11 @@ CELL_MODELS   := scripts/xcheck/cell_models.py
 
 .PHONY: project-checks project-checks-faults
 .PHONY: xcheck xcheck-fault handoff-latency handoff-latency-fault slvt-share idle-power idle-power-fault
-.PHONY: ring-pair ring-pair-fault
+.PHONY: ring-pair ring-pair-fault gate-still gate-still-fault
 
-project-checks: xcheck handoff-latency ring-pair slvt-share power-standin idle-power drop-map scan-shift
+project-checks: xcheck gate-still handoff-latency ring-pair slvt-share power-standin idle-power drop-map scan-shift
 
-project-checks-faults: xcheck-fault handoff-latency-fault ring-pair-fault scan-shift-fault idle-power-fault
+project-checks-faults: xcheck-fault gate-still-fault handoff-latency-fault ring-pair-fault scan-shift-fault idle-power-fault
 
 # ----------------------------------------------------------------------
 # Four-state reset check
@@ -31,6 +31,23 @@ xcheck:
 
 xcheck-fault:
 	python3 scripts/xcheck/run_xcheck.py --fault $(XCHECK_FAULT)
+
+# ----------------------------------------------------------------------
+# Region clock gates
+# ----------------------------------------------------------------------
+
+# The bench's workload and lost runs on the RTL, with an assertion bound
+# into acq_engine that no region clock rises while its gate is shut
+# (scripts/gate_still/gate_still_checks.sv). The fault ties the
+# correlator gate's test enable high, as mutant 12 of the sign-off
+# command's draw does.
+GATE_STILL_FAULT ?= tests/faults/gate_still_corr_test_enable.patch
+
+gate-still:
+	python3 scripts/gate_still/run_gate_still.py
+
+gate-still-fault:
+	python3 scripts/gate_still/run_gate_still.py --fault $(GATE_STILL_FAULT)
 
 # ----------------------------------------------------------------------
 # Handoff latency
