@@ -100,3 +100,10 @@ name    = "idle_ratio_high"
 build   = "cp tests/cases/idle_ratio/idle_high.json tests/cases/idle_ratio/idle_ok.json"
 command = "python3 scripts/idle_ratio.py tests/cases/idle_ratio/busy.json tests/cases/idle_ratio/idle_ok.json"
 says    = "IDLE RATIO FAIL"
+
+# The region clock gate check must see the correlator clock run while
+# the engine is parked (its gate's test enable tied high)
+[[fault]]
+patch   = "tests/faults/gate_still_corr_test_enable.patch"
+command = "make gate-still"
+says    = "GATE_STILL FAIL"
