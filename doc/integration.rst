@@ -34,8 +34,8 @@ M4 (0.084 by 0.024 um), pins on the north and south edges on M5 (0.024 by
 of the south edge, 0.024 by 0.240 um on an M5 track. The west pins sit in
 the band between the two capture windows, and the north and south pins in
 the span between the capture windows and the grid columns. The table
-gives the pins of run 015e by edge (floorplan of run 014), with their span
-along the edge measured from the die origin. Exact positions are in the
+gives the pins of run 016 by edge, with their span along the edge
+measured from the die origin (read from its final DEF). Exact positions are in the
 LEF abstract of ``make views``.
 
 ====== ===== ===== ================= =================================================
@@ -199,15 +199,15 @@ Clock-Trunk Report.
 
 Every port budget counts from the mean clock arrival at the registers of
 its interface. The table gives that mean arrival, from the clock pin, in
-run 015e (sign-off's clocks check).
+run 016 (sign-off's clocks check of the recorded run).
 
 ============ ============== ======== ========
 Clock        Port registers SS       FF
 ============ ============== ======== ========
-``clk_core`` 66             272.4 ps 186.3 ps
-``clk_trk``  87             288.5 ps 181.6 ps
-``clk_ring`` 33             145.4 ps 92.4 ps
-``clk_scan`` 216            276.7 ps 187.5 ps
+``clk_core`` 66             272.5 ps 186.7 ps
+``clk_trk``  87             291.9 ps 183.4 ps
+``clk_ring`` 33             149.1 ps 94.3 ps
+``clk_scan`` 216            276.7 ps 187.9 ps
 ============ ============== ======== ========
 
 ``clk_ring`` is asynchronous to the other two functional clocks. The
@@ -336,7 +336,7 @@ flop inverts, and a chain of odd length shows its ``scan_in`` inverted at
 The ``clk_ring`` and ``clk_trk`` flops open the chain nearest to them, and
 a lockup latch (DLLx1_ASAP7_75t_R, which does not invert) follows them
 where the chain passes to the ``clk_core`` tree. The table gives the
-chains of run 015e, stitched in run 014.
+chains of run 016, from its stitch stage.
 
 ===== ===== =============================== ============ ==========
 Chain Flops Head                            Lockup       ``scan_out``
@@ -354,7 +354,7 @@ Chain Flops Head                            Lockup       ``scan_out``
 A chain is shifted by its length in ``clk_scan`` cycles. The order of the
 elements of each chain is written by the stitch stage to
 ``build/flow/reports/scan_chains.txt``. The shift of every chain was
-simulated at gate level on the final netlist of run 015e (``make
+simulated at gate level on the final netlist of run 016 (``make
 scan-shift``, 1,162 bits through each chain), and every chain passed.
 
 9. Views

@@ -47,8 +47,12 @@ macros) and a static drop of 2.58% on VDD and 2.30% on VSS against 3%.
 Other open points:
 
 - Mutant 12 (the correlator region's clock gate held open through its
-  test enable) survives the mutant step. Only parked power changes, and
-  no port check or completed proof catches it. Mutants 24, 99 and 100 are
+  test enable) still survives the command's mutant step, which reads the
+  RTL without assertions and sees only ports, and only parked power
+  changes. `make gate-still` catches it: an assertion bound into the RTL
+  outside the sign-off bench finds `clk_corr` running while its gate is
+  shut, and the same change is a fault that the command's faults check
+  plants. No proof of its equivalence exists. Mutants 24, 99 and 100 are
   proven to change no port (`make mutant-equiv`), and 96 is caught by the
   bench since the Interface states the restart latency.
 - The release run (`signoff run --release`) cannot pass while the two
@@ -120,7 +124,7 @@ placement, against the 20 aimed at.
 | `make signoff` | everything to GDS, then `signoff run` and the project's own checks and their faults |
 | `make eco` | two ECO rounds on the routed database (`7_eco.odb`, `7_eco2.odb`) before the final views |
 | `make views`, `make views-check` | hand-off views in `build/views` and the two-engine check against sign-off |
-| `make project-checks` | reset four-state check, handoff latency, ring pair, SLVT share, power and drop on the stand-in limits, idle power, drop map, scan shift |
+| `make project-checks` | reset four-state check, region clock gates, handoff latency, ring pair, SLVT share, power and drop on the stand-in limits, idle power, drop map, scan shift |
 | `make power-standin` | sign-off's power and ir checks on `signoff/acq_engine_power_limits.toml` |
 | `make mutant-equiv` | equivalence proofs of mutants 24, 99 and 100 (about 5.5 minutes) |
 | `make clock-doc`, `make idle-doc` | regenerate `doc/clock_trunk.rst` and `doc/idle_power.rst` (`REPORT_RUN=` names the run) |
