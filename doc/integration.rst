@@ -16,9 +16,7 @@ and ir checks cannot run on the specification's macro power (a macro
 power of 0.0 is refused by the command), and were run on stand-in limits
 that differ only in 0.001 mW on each 128x64, so the block is not signed
 off. Figures below that name run 016 come from its final database.
-Figures that name run 015e come from the previous layout and were not
-measured again. Everything else is set by the flow scripts and the
-constraints.
+Everything else is set by the flow scripts and the constraints.
 
 2. Outline and Pins
 ===================
@@ -172,21 +170,21 @@ pins is what the handoff timing assumes, and the clock uncertainty is the
 only margin that it holds for skew and jitter between them.
 
 The table gives the worst slack of the paths between the two clocks in
-run 015e, from OpenSTA on the final database with its extracted
-parasitics (``report_checks`` between the clocks, functional constraints).
+run 016, from OpenSTA on the final database with its extracted
+parasitics (``make port-timing``, functional constraints).
 Each slack includes the uncertainty of the table in section 4.1.
 
 ================================= ========= ========= ========
 Paths                             Setup, SS Hold, SS  Hold, FF
 ================================= ========= ========= ========
-``clk_core`` to ``clk_trk``       436.1 ps  78.7 ps   46.4 ps
-``clk_trk`` to ``clk_core``       657.9 ps  89.7 ps   6.8 ps
+``clk_core`` to ``clk_trk``       411.2 ps  62.0 ps   28.9 ps
+``clk_trk`` to ``clk_core``       541.9 ps  111.3 ps  27.0 ps
 ================================= ========= ========= ========
 
 A ``clk_trk`` edge that arrives late at its pin uses up the hold slack of
 the handoff, and one that arrives early uses up the hold slack of
-``hof_lost``. In run 015e, ``clk_trk`` may therefore reach its pin at
-most 6.8 ps before and 46.4 ps after the matching ``clk_core`` edge, on
+``hof_lost``. In run 016, ``clk_trk`` may therefore reach its pin at
+most 27.0 ps before and 28.9 ps after the matching ``clk_core`` edge, on
 top of the 10 ps hold uncertainty. The chip must balance the divider's
 output against ``clk_core`` at the block pins within that window.
 
@@ -265,12 +263,13 @@ engines), by the forwarding and response times of the Interface, section
 
 The ring budgets give 4 ns outside the block on each side, which together
 exceed the 10 ns period, so two engines wired directly rely on their own
-ring paths being short. In run 015e ``ring_out`` changes 161.1 ps (FF)
-to 401.9 ps (SS) after the ``clk_ring`` edge at the pin, and ``ring_in``
-needs its data 665.5 ps ahead of the next edge at SS and held for 83.3 ps
-after the edge at FF, the uncertainties included. A direct wire between
-two engines then leaves about 8.9 ns for wire and skew at SS, and 77.8 ps
-at FF by which the second engine's ``clk_ring`` may lag the first one's.
+ring paths being short. In run 016 ``ring_out`` changes 166.6 ps (FF)
+to 394.4 ps (SS) after the ``clk_ring`` edge at the pin, and ``ring_in``
+needs its data 641.4 ps ahead of the next edge at SS and held for 79.6 ps
+after the edge at FF, the uncertainties and the budgeted driver included
+(``make port-timing``). A direct wire between two engines then leaves
+about 9.0 ns for wire and skew at SS, and 87.0 ps at FF by which the
+second engine's ``clk_ring`` may lag the first one's.
 
 7. Port Budgets
 ===============
@@ -292,17 +291,17 @@ Every data port  all but clocks and resets      ``clk_scan`` 4,000 ps  shift
 
 ``scan_out`` is not timed in func, and ``scan_in`` is held at 0 there by
 case analysis. The table gives the worst slack at the port registers of
-run 015e in func, from OpenSTA on the final database with its extracted
-parasitics.
+run 016 in func, from OpenSTA on the final database with its extracted
+parasitics (``make port-timing``).
 
 ================ =========== ========
 Interface        Setup, SS   Hold, FF
 ================ =========== ========
-``smp_*``        168.0 ps    50.7 ps
-``hof_lost``     700.2 ps    27.7 ps
-``ring_in_*``    5,175.7 ps  3.4 ps
-``hof_*`` out    621.2 ps    49.5 ps
-``ring_out_*``   5,455.2 ps  64.6 ps
+``smp_*``        224.0 ps    19.9 ps
+``hof_lost``     724.5 ps    23.0 ps
+``ring_in_*``    5,196.3 ps  8.5 ps
+``hof_*`` out    757.9 ps    47.5 ps
+``ring_out_*``   5,466.2 ps  69.2 ps
 ================ =========== ========
 
 8. Scan

@@ -14,11 +14,11 @@ CELL_MODELS   := scripts/xcheck/cell_models.py
 
 .PHONY: project-checks project-checks-faults
 .PHONY: xcheck xcheck-fault handoff-latency handoff-latency-fault slvt-share idle-power idle-power-fault
-.PHONY: ring-pair ring-pair-fault gate-still gate-still-fault
+.PHONY: ring-pair ring-pair-fault gate-still gate-still-fault port-timing port-timing-fault
 
-project-checks: xcheck gate-still handoff-latency ring-pair slvt-share power-standin idle-power drop-map scan-shift
+project-checks: xcheck gate-still handoff-latency ring-pair slvt-share port-timing power-standin idle-power drop-map scan-shift
 
-project-checks-faults: xcheck-fault gate-still-fault handoff-latency-fault ring-pair-fault scan-shift-fault idle-power-fault
+project-checks-faults: xcheck-fault gate-still-fault handoff-latency-fault port-timing-fault ring-pair-fault scan-shift-fault idle-power-fault
 
 # ----------------------------------------------------------------------
 # Four-state reset check
@@ -86,6 +86,51 @@ slvt-share: $(SLVT_DB)
 	mkdir -p $(CHECKS_DIR)
 	CHECK_DB=$(SLVT_DB) SLVT_LIMIT_PCT=$(SLVT_LIMIT_PCT) \
 	  $(CHECKS_OPENROAD) -log $(CHECKS_DIR)/slvt_share.log scripts/slvt_share.tcl
+
+# ----------------------------------------------------------------------
+# Port timing
+# ----------------------------------------------------------------------
+
+# Interface figures of the Acquisition Engine Integration Notes,
+# sections 4.2, 6 and 7. Each corner gets its own OpenROAD session,
+# because with both corners loaded the fast one is timed with the slow
+# delays. A session that stops without its verdict fails.
+PORT_TIMING_DB    ?= $(CHECKS_FLOW)/8_final.odb
+PORT_TIMING_SPEF  ?= $(CHECKS_FLOW)/8_final.spef
+PORT_TIMING_FAULT := $(CHECKS_DIR)/port_timing_fault
+
+port-timing:
+	@mkdir -p $(CHECKS_DIR)
+	@status=0; \
+	for corner in SS FF; do \
+	  report=$(CHECKS_DIR)/port_timing_$$corner.txt; \
+	  rm -f $$report; \
+	  PORT_TIMING_DB=$(PORT_TIMING_DB) PORT_TIMING_SPEF=$(PORT_TIMING_SPEF) PORT_TIMING_CORNER=$$corner \
+	  PORT_TIMING_REPORT=$$report \
+	    $(CHECKS_OPENROAD) scripts/port_timing.tcl > $(CHECKS_DIR)/port_timing_$$corner.log 2>&1 || status=1; \
+	  if ! grep -q "^PORT_TIMING \(PASS\|FAIL\)" $$report 2>/dev/null; then \
+	    echo "PORT_TIMING FAIL: the $$corner session stopped without a verdict, see $(CHECKS_DIR)/port_timing_$$corner.log" >> $$report; \
+	    status=1; \
+	  fi; \
+	  cat $$report; \
+	done; \
+	exit $$status
+
+# A database that does not exist, and the shift constraints, which hold
+# none of the functional clocks, must each fail with their reason
+port-timing-fault:
+	@mkdir -p $(PORT_TIMING_FAULT)
+	@if PORT_TIMING_DB=$(PORT_TIMING_FAULT)/missing.odb PORT_TIMING_REPORT=$(PORT_TIMING_FAULT)/missing.txt \
+	    $(CHECKS_OPENROAD) scripts/port_timing.tcl > $(PORT_TIMING_FAULT)/missing.out 2>&1; then \
+	  echo "PORT_TIMING FAULT MISSED: a missing database passed"; exit 1; fi
+	@grep -q "^PORT_TIMING FAIL: database .* is missing" $(PORT_TIMING_FAULT)/missing.txt
+	@if PORT_TIMING_DB=$(PORT_TIMING_DB) PORT_TIMING_SPEF=$(PORT_TIMING_SPEF) PORT_TIMING_SDC=constraints/acq_engine_shift.sdc \
+	    PORT_TIMING_REPORT=$(PORT_TIMING_FAULT)/shift.txt \
+	    $(CHECKS_OPENROAD) scripts/port_timing.tcl > $(PORT_TIMING_FAULT)/shift.log 2>&1; then \
+	  echo "PORT_TIMING FAULT MISSED: the shift constraints passed"; exit 1; fi
+	@grep -q "^PORT_TIMING FAIL: clk_core or clk_trk is not a clock" $(PORT_TIMING_FAULT)/shift.txt
+	@echo "PORT_TIMING FAULT CAUGHT: $$(grep -h '^PORT_TIMING FAIL' $(PORT_TIMING_FAULT)/missing.txt)"
+	@echo "PORT_TIMING FAULT CAUGHT: $$(grep -m 1 -h '^PORT_TIMING FAIL' $(PORT_TIMING_FAULT)/shift.txt), $$(grep -c '^PORT_TIMING FAIL' $(PORT_TIMING_FAULT)/shift.txt) failures in all"
 
 # ----------------------------------------------------------------------
 # Idle power

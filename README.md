@@ -124,7 +124,7 @@ placement, against the 20 aimed at.
 | `make signoff` | everything to GDS, then `signoff run` and the project's own checks and their faults |
 | `make eco` | two ECO rounds on the routed database (`7_eco.odb`, `7_eco2.odb`) before the final views |
 | `make views`, `make views-check` | hand-off views in `build/views` and the two-engine check against sign-off |
-| `make project-checks` | reset four-state check, region clock gates, handoff latency, ring pair, SLVT share, power and drop on the stand-in limits, idle power, drop map, scan shift |
+| `make project-checks` | reset four-state check, region clock gates, handoff latency, ring pair, SLVT share, port timing, power and drop on the stand-in limits, idle power, drop map, scan shift |
 | `make power-standin` | sign-off's power and ir checks on `signoff/acq_engine_power_limits.toml` |
 | `make mutant-equiv` | equivalence proofs of mutants 24, 99 and 100 (about 5.5 minutes) |
 | `make clock-doc`, `make idle-doc` | regenerate `doc/clock_trunk.rst` and `doc/idle_power.rst` (`REPORT_RUN=` names the run) |
