@@ -29,7 +29,10 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 # Global placement
 # ----------------------------------------------------------------------
 
-global_placement -density $place_density -timing_driven
+# Placement without timing: every gate below, and the early sign-off
+# run, judge constraints, macros, taps and supplies with ideal clocks,
+# and the timing-driven passes would take most of CI's time.
+global_placement -density $place_density
 
 # ----------------------------------------------------------------------
 # Gates

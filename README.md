@@ -113,9 +113,13 @@ It runs `signoff run signoff/acq_engine.toml --only lock,design,bench,coverage,m
 the reference model's self-checks and a byte-for-byte regeneration of
 `tests/cases`, the flow through global placement with its integration
 gates, the floorplan check, and `signoff run --early` on the placed
-database. It ends with a line `ci: N passed, M failed`. On a fresh clone
-it took 36 minutes, 28 of them in synthesis and timing-driven global
-placement, against the 20 aimed at.
+database. It ends with a line `ci: N passed, M failed`. The CI placement
+is not timing-driven, since its gates and the early run judge
+constraints, macros, taps and supplies with ideal clocks. On a fresh
+clone of this state the placement step took 5.2 minutes (from 22.4 with
+timing-driven placement), the floorplan check 3 s and the early run
+107 s; the whole of `make ci` last passed on landing in 29 minutes with
+timing-driven placement.
 
 | Command | Result |
 |---|---|
