@@ -70,8 +70,8 @@ foreach inst [$block getInsts] {
 }
 
 # Supplies
-# Timing-driven placement adds buffers, which global_connect joins to
-# the supply nets as in the flow.
+# Cells added after the floorplan are joined to the supply nets as in
+# the flow.
 global_connect
 # The grid itself was checked by check_power_grid after pdn.tcl. Here
 # every supply pin, the placed cells' too, must sit on a supply net.
