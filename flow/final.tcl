@@ -105,4 +105,6 @@ exec klayout -zz \
 # Layout picture
 # ----------------------------------------------------------------------
 
-file copy -force $reports/8_final.png runs/layout.png
+# The committed picture keeps 64 colours and no date chunk, so that a
+# rebuild writes the same file
+exec convert $reports/8_final.png -colors 64 -strip runs/layout.png

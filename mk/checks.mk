@@ -157,6 +157,7 @@ power-standin:
 
 drop-map:
 	python3 scripts/drop_map.py $(POWER_BUSY_OUT)/ir $(DROP_MAP) 3
+	convert $(DROP_MAP) -colors 64 -strip $(DROP_MAP)
 
 idle-power:
 	signoff run signoff/acq_engine_idle.toml --only power --out $(POWER_IDLE_OUT) $(SIGNOFF_VARS) -j 4
