@@ -56,11 +56,16 @@ Other open points:
   proven to change no port (`make mutant-equiv`), and 96 is caught by the
   bench since the Interface states the restart latency.
 - The release run (`signoff run --release`) cannot pass while the two
-  rows above are open.
-- `make signoff` has not been run end to end on a fresh clone in this
-  state. From run 016's stage times it takes about three and a half hours
-  (synthesis and placement 21 min, tree 14 min, routing 50 min, two ECO
-  rounds 51 min, final 4 min, sign-off 30 min, own checks about 25 min).
+  rows above are open, so release 1.0 is not declared. Tried on run 016
+  (`runs/016_release_try.txt`), it passes every other check, faults
+  included, and ends SIGNOFF FAIL on those two alone.
+
+`make signoff` on a fresh clone of commit 4a27c8d (run 017,
+`runs/017_fresh_rebuild.rst`) rebuilt run 016 in 190.5 minutes at the
+pinned thread counts: every database from synthesis to `8_final.odb`
+is the same file, the sign-off figures are the same, and every own check
+and fault target passed. Later commits change only the CI placement,
+the picture writing and the project's checks, not the design's flow.
 
 The RTL is frozen at commit 9f5ac48. Later RTL changes need a
 reason from a report, a review or a failing test.
@@ -69,7 +74,7 @@ The table gives each target of the specification against the measured
 result and the run that gave it. Run 016 figures come from the flow of
 commit e23bace; its sign-off run used the configuration and pending list
 of the commit that records it in `runs/signoff.csv`. Runs are listed in
-`runs/runs.csv`; the macros have typical-only timing views, so every
+`runs/runs.csv`; run 017 rebuilt run 016 from a fresh clone with the same figures. The macros have typical-only timing views, so every
 figure on a macro path, and the power and drop, are estimates.
 
 | Target | Specification | Measured | Run |
@@ -91,6 +96,7 @@ figure on a macro path, and the power and drop, are estimates.
 | Hold buffers (review R9) | planned 10,000, 7,500 um2 | 3,999 cells, 291.5 um2 after the tree (143 on macro inputs), 147 at global route, 27 in the ECO | 016 |
 | Scan shift, 16 chains | every chain | 16 chains, 18,325 scan flops, 32 port buffers, pass on the final database | 016 |
 | Hand-off views | GDS, LEF, Liberty SS/TT/FF, netlists, SPEF, DEF, SDC | 18 files (`runs/016_views.sha256`); `make views-check` passes at SS, TT and FF, 70 figures of two engines on the ring each within 5 ps of sign-off | 016 |
+| Rebuild | `make signoff` on a fresh clone repeats the figures | same databases from synthesis to final, same sign-off figures, all own checks pass; 190.5 min | 017 |
 
 The design is one flat level, so flat timing across a hierarchy does not
 apply.
@@ -130,6 +136,8 @@ timing-driven placement.
 | `make views`, `make views-check` | hand-off views in `build/views` and the two-engine check against sign-off |
 | `make project-checks` | reset four-state check, region clock gates, handoff latency, ring pair, SLVT share, port timing, power and drop on the stand-in limits, idle power, drop map, scan shift |
 | `make power-standin` | sign-off's power and ir checks on `signoff/acq_engine_power_limits.toml` |
+| `make gate-still` | bench runs on the RTL with an assertion that no region clock runs while its gate is shut (catches mutant 12) |
+| `make port-timing` | interface slacks and ring pin timing at SS and FF, as quoted in the integration notes |
 | `make mutant-equiv` | equivalence proofs of mutants 24, 99 and 100 (about 5.5 minutes) |
 | `make clock-doc`, `make idle-doc` | regenerate `doc/clock_trunk.rst` and `doc/idle_power.rst` (`REPORT_RUN=` names the run) |
 | `make clock_report` | insertion delay and skew per region, at SS and FF in both modes |
