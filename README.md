@@ -122,10 +122,10 @@ gates, the floorplan check, and `signoff run --early` on the placed
 database. It ends with a line `ci: N passed, M failed`. The CI placement
 is not timing-driven, since its gates and the early run judge
 constraints, macros, taps and supplies with ideal clocks. On a fresh
-clone of this state the placement step took 5.2 minutes (from 22.4 with
-timing-driven placement), the floorplan check 3 s and the early run
-107 s; the whole of `make ci` last passed on landing in 29 minutes with
-timing-driven placement.
+clone of commit c279bf8 with an empty HOME, `.ci/run` passed in 10.6
+minutes: function checks 228 s, model and cases 9 s, placement 290 s
+(22.4 minutes before, with timing-driven placement), floorplan check
+2 s and the early run 107 s.
 
 | Command | Result |
 |---|---|
