@@ -396,6 +396,7 @@ or to later work:
   delays
 - the Liberty timing views beyond the port paths of two engines on the
   ring, which ``make views-check`` compares with the block's own sign-off
-- an acquisition with ``test_mode`` at 1 and the stopping of the
-  regional clocks while parked, which the testbench does not check and
-  which shows only in power
+- an acquisition with ``test_mode`` at 1, which the testbench does not
+  check
+- the stopping of the regional clocks while parked on a netlist, since
+  ``make gate-still`` checks it on the RTL only
