@@ -117,19 +117,32 @@ foreach net [$block getNets] {
   if {[wire_signature $copy] ne $release_signature} {
     error "eco_route: the saved copy of [$net getName] differs from its wire"
   }
+  # The patches come first and are FIXED, which makes the router take
+  # the whole net as fixed (it reads the first path's type), so that it
+  # routes around the trunk and never rips a trunk wire up; the release
+  # wire follows unchanged
+  odb::dbWire_destroy $wire
+  set wire [odb::dbWire_create $net 0]
   set encoder [odb::new_dbWireEncoder]
-  $encoder append $wire
+  $encoder begin $wire
   foreach segment $segments {
     lassign $segment layer x0 y0 x1 y1
     set cx [expr {($x0 + $x1) / 2}]
     set cy [expr {($y0 + $y1) / 2}]
-    $encoder newPath $layer ROUTED
+    $encoder newPath $layer FIXED
     $encoder addPoint $cx $cy
     $encoder addRect [expr {$x0 - $cx}] [expr {$y0 - $cy}] [expr {$x1 - $cx}] [expr {$y1 - $cy}]
     incr patch_count
   }
   $encoder end
-  dict set trunk_saved $net [list $copy $release_signature [wire_signature $wire]]
+  $wire append $copy
+  set patched_signature [wire_signature $wire]
+  foreach shape $release_signature {
+    if {[lsearch -exact $patched_signature $shape] < 0} {
+      error "eco_route: the patched wire of [$net getName] lost a release shape"
+    }
+  }
+  dict set trunk_saved $net [list $copy $release_signature $patched_signature]
 }
 puts "eco_route: [dict size $trunk_saved] trunk nets, $patch_count wires on\
   [join [lmap layer $wide_layers {$layer getName}] ,] patched to the rule's width"
@@ -200,11 +213,23 @@ proc trunk_kept {now release patched} {
   return 1
 }
 set trunk_restored 0
+set trunk_changed [list]
 dict for {net entry} $trunk_saved {
   lassign $entry copy release_signature patched_signature
   if {[$net getWire] eq "NULL" || ![trunk_kept [wire_signature [$net getWire]] $release_signature $patched_signature]} {
-    error "eco_route: the router changed the trunk net [$net getName]"
+    lappend trunk_changed [$net getName]
   }
+}
+if {[llength $trunk_changed] > 0} {
+  # Kept for a look at what the router did, then the stage fails
+  write_db $eco/7_detect_trunk_changed.odb
+  set listing [open $reports/eco_trunk_changed.txt w]
+  puts $listing [join $trunk_changed \n]
+  close $listing
+  error "eco_route: the router changed [llength $trunk_changed] trunk nets, first [lindex $trunk_changed 0]; database in 7_detect_trunk_changed.odb"
+}
+dict for {net entry} $trunk_saved {
+  lassign $entry copy release_signature patched_signature
   odb::dbWire_destroy [$net getWire]
   set wire [odb::dbWire_create $net 0]
   $wire append $copy
