@@ -27,11 +27,11 @@ acq_engine_eco,core_area_um2,50697.4
 acq_engine_eco,die_area_um2,52701.5
 acq_engine_eco,excepted_endpoints,98
 acq_engine_eco,exceptions,16
-acq_engine_eco,hold_slack_ns,0.007215
+acq_engine_eco,hold_slack_ns,0.007424
 acq_engine_eco,max_delays_ns,1
 acq_engine_eco,period_ns,1
-acq_engine_eco,power_mw,176.776
+acq_engine_eco,power_mw,176.775
 acq_engine_eco,setup_slack_ns,0.012744
 acq_engine_eco,synth_cells,111735
 acq_engine_eco,timed_endpoints,80540
-acq_engine_eco,wire_length_um,623499
+acq_engine_eco,wire_length_um,623549
