@@ -331,8 +331,9 @@ left
 
 The ECO is a scripted stage on a byte copy of release 1.0's final
 database (``make eco-final``, ``mk/eco_layout.mk``). Every figure of
-this section comes from runs 020 and 021 (``runs/020_detect_eco.rst``),
-which share the stages up to detailed routing.
+this section comes from runs 020 to 022 (``runs/020_detect_eco.rst``,
+``runs/022_detect_eco_trunk.rst``), which share the stages up to detailed
+routing.
 
 1. ``scripts/eco_json.tcl`` writes the release netlist and the netlist of
    the patched RTL (``make eco-synth``, ``build/eco/1_synth.v``) as JSON,
@@ -360,7 +361,12 @@ which share the stages up to detailed routing.
    route follow, and ``7_detect_global.odb`` is saved.
 5. ``flow/eco_route.tcl`` routes the touched nets in detail (eight
    threads), releases and retries pins that the router cannot reach
-   (none in run 020), fills the gaps and saves ``7_detect.odb``.
+   (none in runs 020 to 022), fills the gaps and saves ``7_detect.odb``.
+   Before it routes, each clock-trunk net with a wire on M6 or M7 gets
+   a patch of the rule's full 96 nm width over each of those wires, as a
+   FIXED path ahead of its release wire; after routing, the stage checks
+   that the router left every trunk wire as it was and puts the saved
+   release wires back (section 11).
    ``flow/eco_final.tcl`` writes the final database, DEF, netlist and
    GDS, and the extraction runs in a session of its own.
 
@@ -369,7 +375,7 @@ itself, which left ten pins of new cells at up to 0.341 ns in the
 sign-off's extraction, over the 0.32 ns limit at SS.
 
 ============================== ==========================================
-Item                           Runs 020 and 021
+Item                           Runs 020 to 022
 ============================== ==========================================
 Registers new / changed        46 / 8 (``map_read[7:0]``, the read data)
 Cone cells copied              536
@@ -380,16 +386,43 @@ Release cells resized / moved  0 / 0
 Clock gates added              0
 Nets routed again              939
 Router markers                 0
-Sign-off routing check         80 M6 spacing markers (open)
+Sign-off routing check         80 M6 spacing markers in runs 020 and
+                               021; none in run 022 (pass)
 New paths before repair        setup -272.1 ps (9 endpoints of the
                                product), global route
 New paths after repair         setup +35.3 ps, hold +19.3 ps, global
                                route
 ============================== ==========================================
 
-The ECO layout does not pass the sign-off's routing check. The router
-keeps new wires at the trunk rule's 64 nm from clock-trunk wires that it
-does not route, while the LEF asks 72 nm next to their 96 nm width on M6,
-and raising the rule's spacing for the ECO route (run 021) did not move
-them. Every other check of ``signoff/acq_engine_eco.toml`` passes; the
-miss stands in ``signoff/pending`` with the next steps.
+11. Trunk Wires in the ECO Route
+================================
+
+The first two ECO layouts (runs 020 and 021) failed the sign-off's
+routing check alone, with 80 metal spacing markers on M6. Each paired a
+net that the ECO routed again with an untouched clock-trunk net, 64 nm
+apart, where the LEF's spacing table asks 72 nm next to a wire wider
+than 33 nm, and the trunk rule draws 96 nm on M6 and M7.
+
+The cause is in how the router reads a wire that it finds in the
+database: it takes each segment at the layer's default width (32 nm on
+M6), whatever the net's rule. To the router an untouched trunk wire is
+32 nm wide, so a new wire two tracks away looks 96 nm from it, while the
+drawn spacing is 64 nm. The sign-off's check reads each such wire at its
+drawn width. Two probes on run 021's database showed it: the router's
+checker found no M6 marker in a box around the markers, and with each
+trunk wire on M6 and M7 given a patch of its full width it found them. A
+rule spacing raised to 72 nm (run 021) cannot help, since the router
+held new wires to the width that it read, not to the rule.
+
+``flow/eco_route.tcl`` therefore gives every trunk net that has a wire on
+M6 or M7 (54 nets, 83 wires) a patch of the rule's width over each of
+those wires while it routes. The patches come first in the wire, as
+FIXED paths, because the router takes a net as fixed when its first path
+is; a first try in run 022 with the patches added as routed paths after
+the release wire let the router rewrite a trunk net, and the stage
+stopped on its own check before saving. After routing, the stage checks
+that every release shape of each trunk net is still there and that
+nothing new lies outside the patched shapes, and then puts the saved
+release wire back, compared shape by shape, so that the trunk keeps
+release 1.0's wires. Run 022 routed to 0 markers in 32.7 minutes and the
+recorded sign-off run passes every check, routing included.

@@ -5,20 +5,28 @@
 
 .PHONY: signoff signoff-release views views-check view-check-corner views-check-fault
 
-# Release 1.0 first, then the release 1.1 ECO on its final database
-# (mk/eco_layout.mk). Both run even when the first fails, so that every
-# miss shows.
-signoff:
-	@status=0; \
-	$(MAKE) --no-print-directory signoff-release || status=1; \
-	$(MAKE) --no-print-directory eco-signoff-all || status=1; \
+# Release 1.0 to GDS, then its sign-off and the release 1.1 ECO on its
+# final database (mk/eco_layout.mk) side by side, since neither reads
+# what the other writes: about 75 minutes less than one after the other.
+# Each half writes its output to a log of its own, printed when both
+# have ended; both run to the end even when one fails, so that every
+# miss shows. The release half's sign-off runs at four jobs, so that it
+# fits in memory beside the ECO's detailed route (about 21 GB).
+SIGNOFF_J ?= 4
+signoff: $(BUILD)/8_final.odb
+	@mkdir -p $(BUILD)/logs; status=0; \
+	$(MAKE) --no-print-directory signoff-release > $(BUILD)/logs/signoff_release.out 2>&1 & release=$$!; \
+	$(MAKE) --no-print-directory eco-signoff-all > $(BUILD)/logs/signoff_eco.out 2>&1 || status=1; \
+	wait $$release || status=1; \
+	echo "== release 1.0 ($(BUILD)/logs/signoff_release.out)"; cat $(BUILD)/logs/signoff_release.out; \
+	echo "== release 1.1 ECO ($(BUILD)/logs/signoff_eco.out)"; cat $(BUILD)/logs/signoff_eco.out; \
 	exit $$status
 
 # Every stage to GDS, then the sign-off command and the project's checks.
 # The checks run even when the command fails, so that every miss shows.
 signoff-release: $(BUILD)/8_final.odb
 	@status=0; \
-	signoff run $(SIGNOFF) || status=1; \
+	signoff run $(SIGNOFF) -j $(SIGNOFF_J) || status=1; \
 	$(MAKE) --no-print-directory check || status=1; \
 	$(MAKE) --no-print-directory clock_report CLOCK_DB=$(BUILD)/8_final.odb CLOCK_SPEF=$(BUILD)/8_final.spef || status=1; \
 	$(MAKE) --no-print-directory project-checks || status=1; \

@@ -24,6 +24,10 @@ the review table (`doc/design_review.rst`).
 
 ## Status
 
+**Release 1.1 (detection ECO), signed off: SIGNOFF PASS** on run 022's
+ECO layout, recorded at commit 7b31e1f, release run at 04b2081 (section
+below).
+
 **Release 1.0, signed off: SIGNOFF PASS** at commit 8f12a25, on the
 layout of run 016 (flow of commit e23bace, RTL frozen at 9f5ac48).
 `signoff run signoff/acq_engine.toml --record` passes every check in
@@ -54,7 +58,7 @@ Open points:
 - The macros have typical-only abstract views, so every figure on a
   macro path, and the power and drop, are estimates.
 
-### Release 1.1: detection flag as a layout ECO (open)
+### Release 1.1: detection flag as a layout ECO, signed off
 
 Release 1.1 adds the THRESH register (ring address 0x03) and STATUS bit 2,
 DETECT, as set out in the Acquisition Engine Interface, section 4.4, and
@@ -62,53 +66,64 @@ the Acquisition Engine Specification, section 3.8. Release 1.0's RTL,
 scripts and database are unchanged: the RTL and bench changes are
 patches in `eco/` (`make eco-src`), and the ECO is a scripted stage on a
 copy of release 1.0's final database (`make eco-final`, described in
-`eco/README.rst`, section 10). The ECO's sign-off configuration is
-`signoff/acq_engine_eco.toml`, with the locked limits, a `[frozen]`
+`eco/README.rst`, sections 10 and 11). The ECO's sign-off configuration
+is `signoff/acq_engine_eco.toml`, with the locked limits, a `[frozen]`
 table on release 1.0's database and setup and hold goals of zero.
 
-Status: **not signed off**. The recorded runs ended SIGNOFF FAIL on one
-item, which now stands in `signoff/pending`. On the ECO layouts of run
-020 (ECO flow of commit 30466b8) and run 021 (commit 097c20d), on release
-1.0's database rebuilt in this checkout (its `8_final.odb` equal to run
-016's), `signoff run signoff/acq_engine_eco.toml --record` passes 28
-checks and fails routing alone: 80 metal spacing markers on M6, each a
-net that the ECO routed again 64 nm from an untouched clock-trunk wire
-96 nm wide, where the LEF asks 72 nm. The router keeps the trunk rule's
-64 nm against trunk wires that it does not route; raising the rule's
-spacing to 72 nm for the ECO route (run 021) gave the same markers, and
-that change is taken out again. The release run on commit 07a1d8a fails
-on the same item (`runs/021_release.txt`). Records:
-`runs/020_detect_eco.rst`; layout picture below, added cells in red.
+**Release 1.1, signed off: SIGNOFF PASS** on the ECO layout of run 022
+(ECO flow of commit 7b31e1f on release 1.0's database rebuilt in this
+checkout, its `8_final.odb` equal to run 016's; ECO `8_final.odb`
+SHA-256 1b481c0ffe5f...). `signoff run signoff/acq_engine_eco.toml
+--record` at commit 7b31e1f passes every check in both modes at every
+corner, with no pending row (29 passed, figures in `runs/signoff.csv`),
+and the release run (`--release`) on a clean clone of commit 04b2081
+passes with record 20 of 20 (30 passed, `runs/022_release.txt`). Record:
+`runs/022_detect_eco_trunk.rst`; the first two ECO layouts are in
+`runs/020_detect_eco.rst`.
 
-| Figure | Release 1.0 (run 018) | ECO (run 021) |
+The ECO layouts of runs 020 and 021 had failed the routing check alone,
+with 80 M6 spacing markers at 64 nm from untouched clock-trunk wires. The
+router reads a wire that it finds in the database at the layer's default
+width (32 nm), not the trunk rule's 96 nm, so it placed new wires too
+close. The ECO route now patches each trunk wire on M6 and M7 to its
+drawn width, as fixed paths, while it routes, and puts the release wires
+back after (`eco/README.rst`, section 11).
+
+| Figure | Release 1.0 (run 018) | ECO (run 022) |
 |---|---|---|
 | Setup slack, SS | +12.74 ps | +12.74 ps |
-| Hold slack, FF | +8.07 ps | +7.22 ps |
+| Hold slack, FF | +8.07 ps | +7.42 ps |
 | Power at SS, full load | 176.7 mW | 176.8 mW |
 | Static drop VDD / VSS | 2.58% / 2.30% | 2.58% / 2.30% |
 | `clk_core` / `clk_trk` insertion, func SS | 321.8 / 320.4 ps | 321.8 / 323.8 ps |
 | `clk_core` skew, func SS | 67.9 ps | 67.2 ps |
 | SLVT share | 2.01% | 2.03% |
-| Idle ratio | 6.35% | 6.46% (3.645 of 56.445 mW standard-cell power at SS) |
+| Idle ratio | 6.35% | 6.46% (3.644 of 56.444 mW standard-cell power at SS) |
+| Die area | 52,701 um2 | 52,701 um2 |
 | Cells added / removed / resized / moved | | 693 / 80 / 0 / 0 |
-| Nets routed again | | 939 touched by the stage (the sign-off counts 1,180) |
+| Nets routed again | | 939 touched by the stage (the sign-off counts 1,205) |
 | Scan shift, 16 chains | pass | pass (46 new flops in chain 4) |
 
-The ECO's hand-off views of run 021 (the 18 files of release 1.0's list,
-`runs/021_views.sha256`, written at commit 07a1d8a) pass `make
-views-check` at SS, TT and FF, but they are of a database that is not
-signed off.
+Release 1.1's hand-off views are the 18 files of release 1.0's list, cut
+by `make views BUILD=build/eco/layout VIEWS=build/eco/views` on the clean
+clone of commit 04b2081 from the signed-off ECO database; their SHA-256
+sums stand in `runs/022_views.sha256`. `make views-check` against run 022's
+recorded sign-off passes at SS, TT and FF, 70 figures of two engines on
+the ring each within 5 ps.
 
-Open for release 1.1: the routing miss; the `--release` run and the
-views of a signed-off ECO database once the miss is closed; and `make
-signoff` end to end on a fresh clone (its two halves, `make
-signoff-release` and `make eco-signoff-all`, ran by hand in this
-checkout, release 1.0's with SIGNOFF PASS). The one pending row names
-the ECO's configuration alone; by the command's help a row under another
-name is the project's own, so release 1.0's runs do not take it. Release
-1.0's full sign-off has not run again since the row was added.
+Open for release 1.1: `make signoff` has not yet run end to end on a
+fresh clone. Its two halves ran by hand in this checkout (release 1.0's
+`make signoff-release` with SIGNOFF PASS in run 020, and the
+ECO's recorded and release runs above). A fresh clone of commit 8dc86d0
+was started on `make final` beside the ECO's runs, and its `7_eco` stage
+was stopped by the machine's memory limit (out of memory, with the
+ECO's sign-off running beside it), so no end-to-end figure exists.
+`make signoff` now runs the release sign-off and the ECO side by side
+once release 1.0's database is built, which brings its length to about
+4.7 hours by the stage times of runs 019 and 022; that form has not run
+yet.
 
-![ECO layout, added cells in red, runs 020 and 021](runs/020_eco_layout.png)
+![ECO layout, added cells in red, runs 020 to 022 (the edit stage, and so every added cell, is the same in all three)](runs/020_eco_layout.png)
 
 ### Release 1.0 deliverables
 
@@ -206,7 +221,7 @@ floorplan check 2 s and the early run 114 s. On a fresh clone of commit
 |---|---|
 | `make` | synthesis, floorplan, power grid, scan swap and placement under `build/flow/` |
 | `make final` | scan stitching, clock tree, routing, final database and GDS |
-| `make signoff` | release 1.0 to GDS, `signoff run` and the project's own checks and their faults, then the release 1.1 ECO (`make eco-signoff-all`) |
+| `make signoff` | release 1.0 to GDS, then side by side its `signoff run` with the project's own checks and their faults (`make signoff-release`, sign-off at `SIGNOFF_J=4` jobs) and the release 1.1 ECO (`make eco-signoff-all`); each half's output goes to `build/flow/logs/signoff_*.out` and is printed at the end |
 | `make eco-src`, `make eco-synth` | patched RTL and bench of `eco/` in `build/eco/src`, and its synthesized netlist |
 | `make eco-final` | ECO layout on a copy of release 1.0's final database, in `build/eco/layout`, with timing before and after (`make eco-timing`) |
 | `make eco-signoff-all` | `signoff run signoff/acq_engine_eco.toml` (`ECO_SIGNOFF_FLAGS=--record` records it), then `make eco-checks` |
