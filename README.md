@@ -215,7 +215,10 @@ clone of commit 90ee973, which adds the release 1.1 bench, it passed in
 322 s, release 1.1 bench 73 s, model and cases 17 s, placement 357 s,
 floorplan check 2 s and the early run 114 s. On a fresh clone of commit
 7706cfb, with the ECO's pending row, it passed in 11.5 minutes (6 passed,
-0 failed).
+0 failed), and on a fresh clone of commit 34b6fa9, release 1.1 signed
+off, in 9.7 minutes (6 passed, 0 failed): function checks 204 s, release
+1.1 bench 45 s, model and cases 11 s, placement 235 s, floorplan check
+2 s and the early run 83 s.
 
 | Command | Result |
 |---|---|
