@@ -161,12 +161,15 @@ Die area                        52,701 um2     52,701 um2
 of commit 8dc86d0 with an empty build folder was started on ``make
 final`` beside this run; its ``7_eco`` stage (25 GB) was killed by the
 machine's out-of-memory handler while the ECO's recorded sign-off ran
-beside it, and it was not started again, since the whole of ``make
-signoff`` (about six hours one half after the other) could not end
-within this session. ``make signoff`` now runs the two halves side by
-side once release 1.0's final database exists (``mk/signoff.mk``); that
-form has been tried only on a stand-in Makefile for its exit status, not
-on the design.
+beside it. The whole of ``make signoff`` (about six hours one half after
+the other) could not end within this session, so only ``make final`` was
+started again, alone, with the clone at commit 34b6fa9. It resumed at
+``7_eco`` and wrote ``8_final.odb`` with run 016's SHA-256
+(c480840c9d23...), with ``7_route.odb`` and ``7_eco.odb`` equal to this
+checkout's. Its ``make signoff`` has not run. ``make signoff`` now runs
+the two halves side by side once release 1.0's final database exists
+(``mk/signoff.mk``); that form has been tried only on a stand-in Makefile
+for its exit status, not on the design.
 
 The ECO picture ``runs/020_eco_layout.png`` was drawn from run 021's
 database; the edit stage did not run again, so the added cells and their

@@ -104,7 +104,10 @@ back after (`eco/README.rst`, section 11).
 | Nets routed again | | 939 touched by the stage (the sign-off counts 1,205) |
 | Scan shift, 16 chains | pass | pass (46 new flops in chain 4) |
 
-Release 1.1's hand-off views are the 18 files of release 1.0's list, cut
+Release 1.1's hand-off views are the 18 files of release 1.0's list
+(GDS, DEF, SPEF, LEF, netlist with and without physical cells, Liberty at
+SS, TT and FF with their early-output models, and the SDC of both modes
+at each corner), cut
 by `make views BUILD=build/eco/layout VIEWS=build/eco/views` on the clean
 clone of commit 04b2081 from the signed-off ECO database; their SHA-256
 sums stand in `runs/022_views.sha256`. `make views-check` against run 022's
@@ -113,15 +116,17 @@ the ring each within 5 ps.
 
 Open for release 1.1: `make signoff` has not yet run end to end on a
 fresh clone. Its two halves ran by hand in this checkout (release 1.0's
-`make signoff-release` with SIGNOFF PASS in run 020, and the
-ECO's recorded and release runs above). A fresh clone of commit 8dc86d0
-was started on `make final` beside the ECO's runs, and its `7_eco` stage
-was stopped by the machine's memory limit (out of memory, with the
-ECO's sign-off running beside it), so no end-to-end figure exists.
-`make signoff` now runs the release sign-off and the ECO side by side
-once release 1.0's database is built, which brings its length to about
-4.7 hours by the stage times of runs 019 and 022; that form has not run
-yet.
+`make signoff-release` with SIGNOFF PASS in run 020, and the ECO's
+recorded and release runs above). A fresh clone with an empty build
+folder was started on `make final` beside the ECO's runs. The machine's
+out-of-memory handler killed its `7_eco` stage while the ECO's sign-off
+ran beside it. Started again alone at commit 34b6fa9, it wrote
+`8_final.odb` with run 016's SHA-256 (c480840c9d23...), and `7_route.odb`
+and `7_eco.odb` equal to this checkout's. Its `make signoff` has not run:
+it would not have ended within the session. `make signoff` now runs the
+release sign-off and the ECO side by side once release 1.0's database
+exists. By the stage times of runs 019 and 022 that brings a full
+rebuild to about 4.7 hours. This form has not run on the design yet.
 
 ![ECO layout, added cells in red, runs 020 to 022 (the edit stage, and so every added cell, is the same in all three)](runs/020_eco_layout.png)
 
