@@ -171,6 +171,10 @@ the two halves side by side once release 1.0's final database exists
 (``mk/signoff.mk``); that form has been tried only on a stand-in Makefile
 for its exit status, not on the design.
 
+Run 023 (``runs/023_fresh_signoff.rst``) closed this item: ``make
+signoff`` on a fresh clone of commit c3b7593 with an empty build folder
+rebuilt both databases with the SHA-256 above and passed both halves.
+
 The ECO picture ``runs/020_eco_layout.png`` was drawn from run 021's
 database; the edit stage did not run again, so the added cells and their
 places are the same in run 022.

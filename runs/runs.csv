@@ -67,3 +67,4 @@ run,netlist,stage,wns_ps,tns_ps,hold_ps,overflow,drc_count,area_um2,result
 020,acq_engine_eco,sign-off,12.74,,7.22,,80,18173,first detection ECO on the rebuilt release 1.0 database (8_final.odb equal to run 016): 693 cells added 80 removed 0 resized or moved; 939 nets routed again; SIGNOFF FAIL on routing alone (80 M6 spacing markers at 64 nm from untouched trunk wires); 28 checks pass; 176.8 mW; drop 2.58% VDD 2.30% VSS
 021,acq_engine_eco,sign-off,12.74,,7.22,,80,18173,ECO detailed route again with the trunk rule held to 72 nm on M6 and M7 (commit 097c20d): router converged as in run 020; signoff run --record SIGNOFF FAIL on routing alone with the same 80 M6 spacing markers; figures equal run 020; scan shift 16 chains pass; clock report pass; SLVT 2.03%; the change is taken out again
 022,acq_engine_eco,sign-off,12.74,,7.42,,0,18173,ECO detailed route with each clock-trunk wire on M6 and M7 patched to its 96 nm width as fixed paths while routing and the release wires put back (flow of commit 7b31e1f): router 0 markers in 32.7 min; signoff run --record SIGNOFF PASS (29 passed; routing 6 of 6); --release on a clean clone of 04b2081 SIGNOFF PASS (30 passed; record 20 of 20); 176.8 mW; drop 2.58% VDD 2.30% VSS; idle ratio 6.46%; views 18 files pass views-check at SS TT FF
+023,acq_engine_eco,sign-off,12.74,,7.42,,0,18173,make signoff on a fresh clone of c3b7593 with an empty build folder: release 1.0 8_final.odb equal to run 016 and ECO 8_final.odb equal to run 022; SIGNOFF PASS for acq_engine (30 passed) and acq_engine_eco (30 passed) with record 20 of 20 each; every own check and fault of both halves passes; exit status 0; 289.8 min in all with the two halves side by side

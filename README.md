@@ -25,8 +25,10 @@ the review table (`doc/design_review.rst`).
 ## Status
 
 **Release 1.1 (detection ECO), signed off: SIGNOFF PASS** on run 022's
-ECO layout, recorded at commit 7b31e1f, release run at 04b2081 (section
-below).
+ECO layout, recorded at commit 7b31e1f, release run at 04b2081, and
+rebuilt end to end by `make signoff` on a fresh clone of c3b7593 with the
+same databases and SIGNOFF PASS for both releases (run 023). Nothing of
+release 1.1 is open.
 
 **Release 1.0, signed off: SIGNOFF PASS** at commit 8f12a25, on the
 layout of run 016 (flow of commit e23bace, RTL frozen at 9f5ac48).
@@ -114,19 +116,15 @@ sums stand in `runs/022_views.sha256`. `make views-check` against run 022's
 recorded sign-off passes at SS, TT and FF, 70 figures of two engines on
 the ring each within 5 ps.
 
-Open for release 1.1: `make signoff` has not yet run end to end on a
-fresh clone. Its two halves ran by hand in this checkout (release 1.0's
-`make signoff-release` with SIGNOFF PASS in run 020, and the ECO's
-recorded and release runs above). A fresh clone with an empty build
-folder was started on `make final` beside the ECO's runs. The machine's
-out-of-memory handler killed its `7_eco` stage while the ECO's sign-off
-ran beside it. Started again alone at commit 34b6fa9, it wrote
-`8_final.odb` with run 016's SHA-256 (c480840c9d23...), and `7_route.odb`
-and `7_eco.odb` equal to this checkout's. Its `make signoff` has not run:
-it would not have ended within the session. `make signoff` now runs the
-release sign-off and the ECO side by side once release 1.0's database
-exists. By the stage times of runs 019 and 022 that brings a full
-rebuild to about 4.7 hours. This form has not run on the design yet.
+Rebuild of release 1.1: `make signoff` on a fresh clone of commit
+c3b7593 with an empty build folder ran end to end in 289.8 minutes and
+ended with status 0 (run 023, `runs/023_fresh_signoff.rst`). It rebuilt
+release 1.0's `8_final.odb` with run 016's SHA-256 (c480840c9d23...) and
+the ECO's with run 022's (1b481c0ffe5f...), ran both sign-offs side by
+side (SIGNOFF PASS, 30 passed each, record 20 of 20 each), and every own
+check and fault of both halves passed. The hand-off views are not part of
+`make signoff` and were not cut again there; those of run 022 come from
+the same database.
 
 ![ECO layout, added cells in red, runs 020 to 022 (the edit stage, and so every added cell, is the same in all three)](runs/020_eco_layout.png)
 
@@ -186,6 +184,7 @@ Runs are listed in `runs/runs.csv`.
 | Scan shift, 16 chains | every chain | 16 chains, 18,325 scan flops, 32 port buffers, pass on the final database | 016 |
 | Hand-off views | GDS, LEF, Liberty SS/TT/FF, netlists, SPEF, DEF, SDC | 18 files of the release database (`runs/018_views.sha256`, written at commit 8f12a25); `make views-check` passes at SS, TT and FF, 70 figures of two engines on the ring each within 5 ps of the release run's timing | 018 |
 | Rebuild | `make signoff` on a fresh clone repeats the figures | same databases from synthesis to final, SIGNOFF PASS with the recorded figures, all own checks and faults pass; 220 min on a shared machine (190.5 min idle, run 017) | 019 |
+| Rebuild, release 1.0 then the ECO | `make signoff` on a fresh clone rebuilds both and passes both | release 1.0 and ECO databases equal runs 016 and 022; SIGNOFF PASS for both with record 20 of 20 each; every own check and fault passes; 289.8 min, exit status 0 | 023 |
 
 The design is one flat level, so flat timing across a hierarchy does not
 apply.
