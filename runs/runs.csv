@@ -63,7 +63,7 @@ run,netlist,stage,wns_ps,tns_ps,hold_ps,overflow,drc_count,area_um2,result
 016,acq_engine,sign-off,12.74,,8.07,,0,18102,signoff run in full: all checks pass but power and ir which cannot run on the locked macro_mw of 0.0 (tool rows); stand-in drop 2.58% VDD 2.30% VSS; idle ratio 6.35%; clock report pass; first full run failed only on five stale pending rows
 017,acq_engine,sign-off,12.74,,8.07,,0,18102,make signoff on a fresh clone of 4a27c8d in 190.5 min: every database from synthesis to 8_final.odb equals run 016 byte for byte (GDS and SPEF but for dates); SIGNOFF OPEN on the two tool rows; all own checks and faults pass
 018,acq_engine,sign-off,12.74,,8.07,,0,18102,signoff run --record at 4f1ccac on run 016 with the corrected limits: SIGNOFF PASS (29 passed); power 176.7 mW; drop 2.58% VDD 2.30% VSS; idle ratio 6.35%; pending list empty
-019,acq_engine,sign-off,12.74,,8.07,,0,18102,make final on a fresh clone of 4f1ccac then make signoff at the release commit 8f12a25: databases equal run 016; SIGNOFF PASS (30 checks, record 20 of 20); every own check and fault passes; flow 145.2 min and make signoff 75.0 min on a shared machine
+019,acq_engine,sign-off,12.74,,8.07,,0,18102,"make final on a fresh clone of 4f1ccac then make signoff at the release commit 8f12a25: databases equal run 016; SIGNOFF PASS (30 checks, record 20 of 20); every own check and fault passes; flow 145.2 min and make signoff 75.0 min on a shared machine"
 020,acq_engine_eco,sign-off,12.74,,7.22,,80,18173,first detection ECO on the rebuilt release 1.0 database (8_final.odb equal to run 016): 693 cells added 80 removed 0 resized or moved; 939 nets routed again; SIGNOFF FAIL on routing alone (80 M6 spacing markers at 64 nm from untouched trunk wires); 28 checks pass; 176.8 mW; drop 2.58% VDD 2.30% VSS
 021,acq_engine_eco,sign-off,12.74,,7.22,,80,18173,ECO detailed route again with the trunk rule held to 72 nm on M6 and M7 (commit 097c20d): router converged as in run 020; signoff run --record SIGNOFF FAIL on routing alone with the same 80 M6 spacing markers; figures equal run 020; scan shift 16 chains pass; clock report pass; SLVT 2.03%; the change is taken out again
 022,acq_engine_eco,sign-off,12.74,,7.42,,0,18173,ECO detailed route with each clock-trunk wire on M6 and M7 patched to its 96 nm width as fixed paths while routing and the release wires put back (flow of commit 7b31e1f): router 0 markers in 32.7 min; signoff run --record SIGNOFF PASS (29 passed; routing 6 of 6); --release on a clean clone of 04b2081 SIGNOFF PASS (30 passed; record 20 of 20); 176.8 mW; drop 2.58% VDD 2.30% VSS; idle ratio 6.46%; views 18 files pass views-check at SS TT FF
