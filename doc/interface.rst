@@ -97,9 +97,12 @@ cycles, depending on the phase of ``clk_trk``.
 
 ``hof_lost`` is a request from the tracking loops, sent as a pulse of one
 ``clk_trk`` cycle after every lost or failed lock. A level held for
-several cycles counts as one request. The request starts a new
+several cycles counts as one request. A level that is high when
+``rst_trk_n`` ends counts as a new request. The request starts a new
 acquisition if the engine is parked, and is dropped while an acquisition
-is running, since that acquisition will hand off a new result. The
+is running, since that acquisition will hand off a new result. An
+acquisition counts as running from the edge that samples the request that
+starts it, or at which a START takes effect (section 3.3). The
 engine parks in the ``clk_core`` cycle in which it loads its handoff
 register, which is before ``hof_valid`` rises. So:
 
@@ -110,7 +113,9 @@ register, which is before ``hof_valid`` rises. So:
 - a request sampled one or two edges before ``hof_valid`` rises may
   either start a new acquisition or be dropped.
 
-A request is dropped while ``rst_trk_n`` or ``rst_core_n`` is asserted.
+A request is dropped while ``rst_trk_n`` or ``rst_core_n`` is in effect
+(section 6.1). One sampled in the cycles in which either reset takes
+effect or ends may be taken or dropped.
 A restart from ``hof_lost`` and a ring START in the same cycle start one
 acquisition.
 
@@ -148,6 +153,10 @@ edge, and byte 0 of the response to the START leaves at least three
 ``clk_ring`` cycles after that. A beat 0 sampled after the response has
 begun to leave is therefore always in time.
 
+Every register access is counted in the same way: a read samples the map
+on the 4th or 5th edge, and a write, STOP or START takes effect on the
+5th or 6th.
+
 4. Register Ring
 ================
 
@@ -172,7 +181,8 @@ Byte   Bits         Content
 ====== ============ ==================================================
 
 A cycle with ``ring_in_valid`` at 0 between the bytes of a packet discards
-the bytes received so far.
+the bytes received so far. A node that forwards a packet has passed on the
+bytes before the gap, and the next node discards them.
 
 4.2 Node Behaviour
 ------------------
@@ -252,7 +262,8 @@ Symbol ``m`` of the unique word (0 to 255) is held in UW bits
 ``[2m+1:2m]``. Bit ``2m`` is the sign of its I component and bit ``2m+1``
 the sign of its Q component, with 0 for +1 and 1 for -1. The engine reads
 the UW register in every scoring cycle and CONFIG at each start. Software
-writes both while the engine is parked.
+writes the UW while the engine is parked. A CONFIG write while the engine
+is busy applies from the next start.
 
 4.4 Detection
 -------------
@@ -260,7 +271,7 @@ writes both while the engine is parked.
 Release 1.1 adds a detection flag, so that software can tell an
 acquisition that found a signal from one over noise, which still hands
 off its largest grid point. DETECT is 1 after a handoff whose peak is at
-least THRESH quarters of the grid mean:
+least THRESH quarters of the grid mean, rounded down:
 
 .. code-block:: text
 
@@ -268,6 +279,8 @@ least THRESH quarters of the grid mean:
 
 RES_PEAK and RES_MEAN are the 16-bit values that the registers hold for
 that handoff, and both products are exact and unsigned (18 and 24 bits).
+RES_MEAN is the mean rounded down, so DETECT is 1 at every THRESH when
+RES_MEAN is 0, as on an input within about one LSB of zero.
 THRESH counts quarters of the mean, from 0 to 63.75. It is copied at each
 start, as CONFIG is, so a write while the engine is busy applies from the
 next start. With THRESH = 0 the condition always holds, so DETECT equals
@@ -301,8 +314,9 @@ running acquisition before its handoff, so DONE and DETECT stay 0. STOP
 on a parked engine, during a compare too, changes neither, as in release
 1.0, and BUSY then stays 1 until H + 10. A start at edge H itself takes
 priority over the handoff, as in release 1.0, so DONE stays 0 and no
-compare begins. ``rst_core_n`` returns THRESH, DETECT and the compare to
-their reset state.
+compare begins. The handoff itself still takes place: ``hof_valid`` pulses
+and the RES registers load. ``rst_core_n`` returns THRESH, DETECT and the
+compare to their reset state.
 
 5. Clocks
 =========
@@ -358,7 +372,9 @@ Reset            Effect
 ``rst_trk_n``    ``hof_valid`` is 0 and the ``hof_*`` data outputs are 0
                  during the reset. A handoff that was loaded but not yet
                  presented is presented after the reset ends, once, with its
-                 data. ``hof_lost`` is ignored. The acquisition continues.
+                 data. If more than one was loaded, only the last is
+                 presented. ``hof_lost`` is ignored. The acquisition
+                 continues.
 ``rst_ring_n``   ``ring_out_valid`` is 0 and ``ring_in`` is ignored during the
                  reset. A request that the node holds is discarded without a
                  response. A write whose last byte had arrived before the

@@ -14,7 +14,7 @@ magnitudes over one to eight frames in a power grid, and hands the
 strongest grid point to the tracking loops. The modem has one engine per
 polarization, and both are copies of this block.
 
-The block is hardened flat in ASAP7 at 1.0 GHz. It holds about 50,000
+The block is hardened flat in ASAP7 at 1.0 GHz. It holds about 112,000
 standard cells and 20 macros: four fakeram7_64x256 for the sample windows
 and sixteen fakeregfile_128x64 for the grid. Ports and registers are
 specified in the Acquisition Engine Interface.
@@ -522,8 +522,8 @@ handoff registers.
 =========
 
 The block has one supply pair, VDD and VSS. Standard-cell rails on M1
-and M2 join the main grid on M8 and M9, which carry only power, and the
-block pins are the M9 straps. The macros' M4 supply pins are joined by a
+and M2 join the power grid, whose straps run on M5 to M9. M8 and M9 carry
+only power, and the block pins are the M9 straps. The macros' M4 supply pins are joined by a
 macro grid. The static drop must stay within 3% on each rail at the
 workload's power plus 8 mW for each capture macro and 4 mW for each grid
 macro (96 mW of macro power in all).

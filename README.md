@@ -176,7 +176,7 @@ Runs are listed in `runs/runs.csv`.
 | Idle power, parked, of full load | <= 15% | 6.35% (3.58 of 56.37 mW standard-cell power at SS, sign-off power check over each window, `make idle-power`) | 018 |
 | SLVT share | <= 35% | 2.01% of 118,808 cells (`make slvt-share`, final) | 016 |
 | Outline, starting utilization | 3:2 at 52% | 275.724 x 183.870 um core, 51.97%; die 52,701 um2 (goal 52,702, sign-off goals pass) | 016 |
-| Layers | M1-M7 signal, M8-M9 power | signal on M2-M7, grid on M8-M9; sign-off routing and drc pass | 016 |
+| Layers | M1-M7 signal, M8-M9 power | signal on M2-M7, power grid on M5-M9, M8-M9 power only; sign-off routing and drc pass | 016 |
 | Static IR drop | <= 3% per rail | 2.58% VDD, 2.30% VSS (sign-off ir, static, 176.7 mW at SS; estimate on typical-only macro views) | 018 |
 | Handoff latency | <= 10 `clk_core` cycles | 9 or 10 (`make handoff-latency`) | RTL |
 | Chunk time (bench_chunk_cycles) | <= 1,024 cycles | 1,024 (sign-off goals pass) | 016 |
